@@ -1,0 +1,162 @@
+Diabase-MLSE design review
+==========================
+
+The plan was reviewed before design work started, by reviewers who had no
+part in it and saw only the requirements and the plan. They worked concrete
+cases through it and reported the faults they could show. A second review
+later added three cases on resets, the configuration crossing and the
+pass-through. The plan and the specification were fixed as the tables below
+record.
+
+Bench runs are named by their ``test`` argument, on the top testbench
+(``mlse_top_tb``) or on the tile testbench (``mlse_tile_tb``). Every bench run
+checks its outputs bit for bit against the reference model.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Phase loop. With the phase update in the cycle after
+       add-compare-select, a two-stage rotator delivers the new phase to
+       symbol k+3 instead of k+2, and the output no longer matches the
+       model.
+     - serious
+     - Stage 1 computes the sixteen candidate phases beside the branch
+       metrics and stage 2 only selects them with the winners. The rotators
+       have exactly two stages, and the loop gain is a shift.
+     - Top test=drift and tile test=drift, with a frequency offset that
+       moves the phase at every symbol. Placed tile timing at SS on the
+       rotator and loop stages.
+   * - 2
+     - Decision return rate. A 40-bit return moves 10 decisions per
+       request, which gives 8 per cycle at L = 24 and L = 32 and exactly 10,
+       with no margin, at L = 28.
+     - serious
+     - The tile's return is 80 bits (20 decisions) and the collector
+       repacks into beats of ten. Capacity is 16, 20 and 12 decisions per
+       cycle at L = 24, 28 and 32.
+     - Top test=workload, whose input and output figures must reach 10
+       symbols per cycle at L = 28. The capacity at L = 24 and 32 is derived
+       in the design plan.
+   * - 3
+     - Clock gating. A gate at the tile's clock root puts its own enable and
+       reset flops behind it, so a gated tile never wakes and a four-state
+       start leaves the enable unknown. Moving those flops to the ungated
+       root breaks the port-register skew limit, and a tile gated while it
+       still holds decisions hangs the collector.
+     - serious
+     - One gate per tile at the top, at the tile's clock pin. Its enable is
+       the scheduler's enable, the tile's ``ctl_busy`` or the tile's reset in
+       flight, and its test enable is ``scan_en``. The enable leads the first
+       write strobe by at least two cycles.
+     - Four-state reset simulation with every tile output known after
+       reset. Top test=idle_wake and test=backpressure, tile test=gated, and
+       the scan shift simulation through every chain.
+   * - 4
+     - Configuration timing. Tiles that sample the settings at pair start
+       can see them as old, new, old, because a later pair may start before
+       an earlier one. A running pair's last symbols can also meet the next
+       pair's settings.
+     - moderate
+     - The scheduler samples the configuration when it assigns a pair and
+       sends it with chunk A0. The tile keeps one copy for the running pair
+       and one for the loaded pair.
+     - Top test=config_update, with updates in mid-traffic checked against
+       the model fed the same updates in pair order.
+   * - 5
+     - One reset alone. With a toggle crossing, a ring reset alone makes
+       clk_dsp capture the defaults, and a clk_dsp reset held across two
+       updates misses the programmed values.
+     - serious
+     - A four-phase request and acknowledge handshake. The clk_dsp side
+       fetches the settings once after its reset, and a ring reset alone
+       leaves the clk_dsp configuration unchanged.
+     - Top test=reset_dsp and test=reset_ring, each in mid-traffic and in
+       mid-handshake at its minimum length, with an access in the first
+       cycle after the reset. Top test=reset_order and test=reset_both.
+   * - 6
+     - Burst order. If a burst sends slot A's chunks first, chunk A6 lands
+       in pair cycle 49 and the running pair reads the next pair's samples
+       in cycles 50 to 54.
+     - moderate
+     - Chunks alternate A0, B0, A1, B1. The next pair's first chunk is
+       written no earlier than pair cycle 1.5L + 1.
+     - Tile test=back_to_back, which sends every burst in the first cycle
+       that ``win_open`` allows. An assertion in the tile that no sample
+       write overtakes a read.
+   * - 7
+     - Top supply layer. Supply pins on M9 would need M8 straps inside the
+       block, but the block may use layers up to M7 only and M8 and M9 carry
+       the chip's power.
+     - moderate
+     - The top's supply pins are its M7 straps and the chip's M8 straps land
+       on them. The top's share of the IR drop is measured from M7 to the
+       tiles' M5 pins, fed at the assumed M8 crossings, and the top's supply
+       layer is locked at M7.
+     - Sign-off routing and IR analysis at the top. The project's floorplan
+       check on layers and pins.
+   * - 8
+     - Decision bank depth. Entry 2 x symbol + slot needs 64 entries at
+       L = 32, more than the 56 in the requirements.
+     - moderate
+     - No change. The 56 x 16 banks of the requirements are 2L entries at
+       the planned L = 28, and the banks follow the window length as 2L.
+       We chose L = 28, so the banks have 56 entries.
+     - Cell count of the first synthesis at L = 28 in the run record. Every
+       bench run is at L = 28.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Settings fetch after ``rst_dsp_n``. At power-up the shadow registers
+       hold random bits. If ``rst_dsp_n`` ends before the ring reset has
+       reached them, the one fetch takes random settings and nothing
+       corrects them. Later, a ring reset that changes the shadow on the
+       edge of a fetch can leave a mix of old and default bits.
+     - serious
+     - The fetch is a level that the ring side treats like an update and
+       answers only after its own reset has ended. The transfer register is
+       loaded only when a request starts and holds through the handshake,
+       so every capture is one whole set. ``in_ready`` waits for the fetch.
+     - Top test=reset_both from a random start state, test=reset_order in
+       each order and overlap, and test=reset_dsp in mid-handshake.
+   * - 2
+     - Update during a handshake. An update strobed while the previous
+       handshake is still busy changes the shadow but starts no request, so
+       clk_dsp keeps the older set for good. Tests that leave a gap between
+       updates pass.
+     - serious
+     - A pending flag keeps the update. When the handshake is idle again, a
+       new request carries the latest shadow, so the last update always
+       takes effect.
+     - Top test=update_spacing, with updates at every spacing from one
+       clk_ring cycle up, each checked for the last set taking effect.
+   * - 3
+     - Pass-through reset. With a reset on the 960 pass-through flops, a
+       reset of this partition alone puts zeros on ``pt_out``, and the
+       estimators to the south take them as samples.
+     - serious
+     - The pass-through flops have no reset, and ``pt_out`` follows
+       ``pt_in`` by two cycles through either reset.
+     - Every reset run of the top bench (test=reset_dsp, reset_ring,
+       reset_order and reset_both) drives live pass-through data and checks
+       ``pt_out`` throughout.
