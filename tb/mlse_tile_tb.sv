@@ -1,0 +1,748 @@
+`timescale 1ns/1ps
+
+module mlse_tile_tb;
+
+  import mlse_pkg::*;
+
+  localparam int KEEP = WIN_LEN - 8;
+  localparam int BURST_CHUNKS = 2 * (WIN_LEN / 4);
+  localparam int GROUP_DECISIONS = 20;
+  localparam int GROUPS = (KEEP + GROUP_DECISIONS - 1) / GROUP_DECISIONS;
+  localparam int MAX_PAIRS = 64;
+  localparam int MAX_WINDOWS = 2 * MAX_PAIRS;
+  localparam int RESET_TICKS = 4;
+  localparam int RESPONSE_TICKS = 2;
+  localparam int AVAIL_LOW_TICKS = 4;
+  localparam int BUSY_FALL_TICKS = 8;
+  localparam int MAX_ERRORS = 12;
+
+  // ports
+  logic clk_dsp;
+  logic tile_clock;
+  logic rst_n;
+  logic ctl_busy;
+  logic win_valid;
+  logic win_slot;
+  logic [2:0] win_chunk;
+  logic [47:0] win_data;
+  logic [23:0] win_cfg;
+  logic win_open;
+  logic dec_req;
+  logic dec_slot;
+  logic [1:0] dec_avail;
+  logic dec_valid;
+  logic [79:0] dec_data;
+  logic scan_en;
+  logic [TILE_SCAN_CHAINS-1:0] scan_in;
+  logic [TILE_SCAN_CHAINS-1:0] scan_out;
+
+  mlse_tile dut (
+    .clk_dsp(tile_clock),
+    .rst_n(rst_n),
+    .ctl_busy(ctl_busy),
+    .win_valid(win_valid),
+    .win_slot(win_slot),
+    .win_chunk(win_chunk),
+    .win_data(win_data),
+    .win_cfg(win_cfg),
+    .win_open(win_open),
+    .dec_req(dec_req),
+    .dec_slot(dec_slot),
+    .dec_avail(dec_avail),
+    .dec_valid(dec_valid),
+    .dec_data(dec_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // The gated run stops the tile clock as the top's gate does. The enable changes only at the
+  // falling edge, so the plain AND gives whole pulses.
+  bit gated_run;
+  logic gate_open;
+  assign tile_clock = clk_dsp & (gate_open | !gated_run);
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  int half_ps;
+  int cycle;
+  int ticks;
+  int ticks_seen;
+  int error_count;
+  bit finished;
+  logic [31:0] random_state;
+
+  // case vectors
+  int num_pairs;
+  logic [47:0] chunk_words [MAX_PAIRS * BURST_CHUNKS];
+  logic [23:0] pair_configs [MAX_PAIRS];
+  logic [4*KEEP-1:0] window_decisions [MAX_WINDOWS];
+
+  // burst side
+  int pairs_sent;
+  int pairs_to_send;
+  bit burst_active;
+  int burst_pair;
+  int burst_index;
+  int burst_start_cycle;
+  int last_chunk_cycle;
+  bit burst_due;
+  int burst_due_cycle;
+  int burst_gap;
+  bit open_previous;
+  int gap_min;
+  int gap_max;
+  int gap_zero_percent;
+  int long_gap_percent;
+
+  // decision side
+  bit request_enable;
+  int request_delay_max;
+  bit random_slot_order;
+  int slot_windows [2][$];
+  int slot_group [2];
+  int slot_blocked_until [2];
+  int slot_wait [2];
+  int response_window [$];
+  int response_group [$];
+  int response_slot [$];
+  int response_tick [$];
+  int windows_checked;
+  int last_delivery_tick;
+  int idle_since_tick;
+
+  // reset and rules
+  int reset_low_ticks;
+  int reset_length;
+  bit reset_request;
+  int release_cycle;
+  bit busy_registered;
+  bit open_seen_high;
+  int open_high_cycle;
+  bit avail_seen_high [2];
+  int open_low_streak;
+  int previous_start_cycle;
+  int longest_start_interval;
+  int bursts_started;
+
+  // random numbers
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    logic [31:0] value;
+    value = random_word();
+    return int'(value % 32'(limit));
+  endfunction
+
+  function automatic bit random_chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // reporting
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS) begin
+      $display("ERROR %.3f ns cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("FIGURE cycles %0d", cycle);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors in %s", error_count, test_name);
+      end
+      $finish;
+    end
+  endtask
+
+  // vectors
+
+  task automatic load_case(string name);
+    logic [31:0] lengths [1];
+    string prefix;
+    prefix = {"tests/cases/", name};
+    lengths[0] = '0;
+    $readmemh({prefix, ".len.hex"}, lengths);
+    num_pairs = int'(lengths[0]);
+    if (num_pairs <= 0 || num_pairs > MAX_PAIRS) begin
+      fail($sformatf("case %s has an unusable pair count %0d", name, num_pairs));
+      finish_run();
+    end
+    $readmemh({prefix, ".chunks.hex"}, chunk_words, 0, num_pairs * BURST_CHUNKS - 1);
+    $readmemh({prefix, ".cfg.hex"}, pair_configs, 0, num_pairs - 1);
+    $readmemh({prefix, ".dec.hex"}, window_decisions, 0, 2 * num_pairs - 1);
+    pairs_to_send = num_pairs;
+  endtask
+
+  function automatic logic [79:0] expected_group(int window, int group);
+    logic [GROUPS*80-1:0] padded;
+    padded = '0;
+    padded[4*KEEP-1:0] = window_decisions[window];
+    return padded[80*group +: 80];
+  endfunction
+
+  // bookkeeping
+
+  function automatic int outstanding_windows();
+    return slot_windows[0].size() + slot_windows[1].size();
+  endfunction
+
+  // loaded windows plus those whose last group is on its way
+  function automatic int undelivered_windows();
+    int count;
+    count = outstanding_windows();
+    for (int index = 0; index < response_group.size(); index++) begin
+      if (response_group[index] == GROUPS - 1) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void clear_traffic();
+    burst_active = 1'b0;
+    burst_due = 1'b0;
+    burst_gap = 0;
+    open_previous = 1'b0;
+    pairs_sent = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_windows[slot].delete();
+      slot_group[slot] = 0;
+      slot_blocked_until[slot] = 0;
+      slot_wait[slot] = -1;
+    end
+    response_window.delete();
+    response_group.delete();
+    response_slot.delete();
+    response_tick.delete();
+    open_seen_high = 1'b0;
+    avail_seen_high[0] = 1'b0;
+    avail_seen_high[1] = 1'b0;
+  endfunction
+
+  // checks at each tile clock edge, seen at the following falling edge
+
+  function automatic void check_response();
+    int window;
+    int group;
+    int slot;
+    logic [79:0] expected;
+    if (response_tick.size() > 0 && response_tick[0] == ticks) begin
+      window = response_window.pop_front();
+      group = response_group.pop_front();
+      slot = response_slot.pop_front();
+      void'(response_tick.pop_front());
+      expected = expected_group(window, group);
+      if (dec_valid !== 1'b1) begin
+        fail($sformatf("no dec_valid %0d cycles after the request for window %0d (pair %0d slot %0d)",
+                       RESPONSE_TICKS, window, window / 2, slot));
+      end else if (dec_data !== expected) begin
+        fail($sformatf("window %0d (pair %0d slot %0d, config %h) group %0d: dec_data %h, expected %h", window,
+                       window / 2, slot, pair_configs[window / 2], group, dec_data, expected));
+      end
+      if (group == GROUPS - 1) begin
+        windows_checked++;
+        last_delivery_tick = ticks;
+      end
+    end else if (dec_valid !== 1'b0) begin
+      fail($sformatf("dec_valid is %b with no request two cycles earlier", dec_valid));
+    end
+  endfunction
+
+  function automatic void check_rules();
+    if ($isunknown({ctl_busy, win_open, dec_avail, dec_valid})) begin
+      fail($sformatf("unknown control output: ctl_busy %b win_open %b dec_avail %b dec_valid %b", ctl_busy,
+                     win_open, dec_avail, dec_valid));
+    end
+    if (dec_valid === 1'b0 && dec_data !== '0) begin
+      fail($sformatf("dec_data is %h while dec_valid is low", dec_data));
+    end
+
+    // dec_avail only for a loaded window, low for four cycles after its last group, and held
+    // until that group is requested
+    for (int slot = 0; slot < 2; slot++) begin
+      if (ticks >= slot_blocked_until[slot] - AVAIL_LOW_TICKS && ticks < slot_blocked_until[slot]) begin
+        if (dec_avail[slot] !== 1'b0) begin
+          fail($sformatf("dec_avail[%0d] is high within %0d cycles of its last group", slot, AVAIL_LOW_TICKS));
+        end
+      end else if (ticks >= slot_blocked_until[slot]) begin
+        if (dec_avail[slot] === 1'b1 && slot_windows[slot].size() == 0) begin
+          fail($sformatf("dec_avail[%0d] is high with no window of that slot loaded", slot));
+        end
+        if (avail_seen_high[slot] && dec_avail[slot] !== 1'b1) begin
+          fail($sformatf("dec_avail[%0d] fell before the window's last group was requested", slot));
+        end
+        avail_seen_high[slot] = dec_avail[slot] === 1'b1;
+      end
+    end
+
+    // win_open low from the second cycle of a burst to its end, otherwise high until a burst
+    if (burst_active && cycle >= burst_start_cycle + 2 && win_open !== 1'b0) begin
+      fail($sformatf("win_open is %b %0d cycles into the burst of pair %0d", win_open, cycle - burst_start_cycle,
+                     burst_pair));
+    end
+    if (open_seen_high && burst_start_cycle < open_high_cycle && cycle > burst_start_cycle + 2
+        && win_open !== 1'b1) begin
+      fail("win_open fell without a burst");
+    end
+    open_seen_high = win_open === 1'b1;
+    if (open_seen_high) begin
+      open_high_cycle = cycle;
+    end
+
+    // ctl_busy high with any window not yet delivered and whenever another output is not idle
+    if (undelivered_windows() > 0 && cycle >= burst_start_cycle + 3 && last_delivery_tick != ticks
+        && ctl_busy !== 1'b1) begin
+      fail($sformatf("ctl_busy is %b with %0d windows not yet delivered", ctl_busy, undelivered_windows()));
+    end
+    if ((win_open === 1'b0 || dec_avail !== 2'b00 || dec_valid === 1'b1) && ctl_busy !== 1'b1) begin
+      fail($sformatf("ctl_busy is %b with win_open %b, dec_avail %b, dec_valid %b", ctl_busy, win_open, dec_avail,
+                     dec_valid));
+    end
+    if (undelivered_windows() == 0 && !burst_active) begin
+      if (ticks > idle_since_tick + BUSY_FALL_TICKS && ctl_busy !== 1'b0) begin
+        fail($sformatf("ctl_busy is %b %0d cycles after the last window was delivered", ctl_busy,
+                       ticks - idle_since_tick));
+        idle_since_tick = ticks;
+      end
+    end else begin
+      idle_since_tick = ticks;
+    end
+
+    if (win_open === 1'b0) begin
+      open_low_streak++;
+    end else begin
+      open_low_streak = 0;
+    end
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (win_open !== 1'b1 || ctl_busy !== 1'b0 || dec_avail !== 2'b00 || dec_valid !== 1'b0 || dec_data !== '0) begin
+      fail($sformatf("after %0d cycles of rst_n low: win_open %b ctl_busy %b dec_avail %b dec_valid %b dec_data %h",
+                     reset_low_ticks, win_open, ctl_busy, dec_avail, dec_valid, dec_data));
+    end
+  endfunction
+
+  // drives for the next tile clock edge
+
+  function automatic void drive_idle();
+    win_valid = 1'b0;
+    {win_slot, win_chunk, win_data, win_cfg} = {random_word(), random_word(), random_word()};
+    dec_req = 1'b0;
+    dec_slot = random_word() % 2;
+  endfunction
+
+  function automatic void drive_burst();
+    logic [47:0] chunk;
+    win_valid = 1'b0;
+    if (!burst_active) begin
+      return;
+    end
+    chunk = chunk_words[burst_pair * BURST_CHUNKS + burst_index];
+    win_valid = 1'b1;
+    win_slot = burst_index % 2;
+    win_chunk = 3'(burst_index / 2);
+    win_data = chunk;
+    if (burst_index == 0) begin
+      win_cfg = pair_configs[burst_pair];
+      if (bursts_started > 1 && cycle - previous_start_cycle > longest_start_interval) begin
+        longest_start_interval = cycle - previous_start_cycle;
+      end
+      previous_start_cycle = cycle;
+      bursts_started++;
+      burst_start_cycle = cycle;
+      slot_windows[0].push_back(2 * burst_pair);
+      slot_windows[1].push_back(2 * burst_pair + 1);
+    end else begin
+      win_cfg = random_word();
+    end
+    burst_index++;
+    if (burst_index == BURST_CHUNKS) begin
+      burst_active = 1'b0;
+      last_chunk_cycle = cycle;
+      pairs_sent++;
+      burst_due = 1'b0;
+      burst_gap = pick_gap();
+    end
+  endfunction
+
+  function automatic int pick_gap();
+    if (random_chance(long_gap_percent)) begin
+      return 100 + random_below(200);
+    end
+    if (gap_max == 0 || random_chance(gap_zero_percent)) begin
+      return gap_min;
+    end
+    return gap_min + random_below(gap_max - gap_min + 1);
+  endfunction
+
+  // A burst may start when win_open was high in a cycle after the previous burst, four cycles
+  // after rst_n rose, and with the gate open for two cycles before.
+  function automatic void start_burst_if_allowed();
+    if (burst_active || !burst_due || pairs_sent >= pairs_to_send || reset_blocked()) begin
+      return;
+    end
+    if ((gated_run && cycle < burst_due_cycle + 2) || !open_previous) begin
+      return;
+    end
+    burst_active = 1'b1;
+    burst_pair = pairs_sent;
+    burst_index = 0;
+  endfunction
+
+  function automatic void drive_request();
+    int first;
+    int slot;
+    dec_req = 1'b0;
+    dec_slot = random_word() % 2;
+    if (!request_enable) begin
+      return;
+    end
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      if (dec_avail[candidate] === 1'b1 && ticks >= slot_blocked_until[candidate]
+          && slot_windows[candidate].size() > 0) begin
+        if (slot_wait[candidate] < 0) begin
+          slot_wait[candidate] = request_delay_max == 0 ? 0 : random_below(request_delay_max + 1);
+        end
+      end else begin
+        slot_wait[candidate] = -1;
+      end
+    end
+    first = random_slot_order ? random_below(2) : 0;
+    for (int offset = 0; offset < 2; offset++) begin
+      slot = (first + offset) % 2;
+      if (slot_wait[slot] == 0 && dec_req == 1'b0) begin
+        dec_req = 1'b1;
+        dec_slot = slot[0];
+        response_window.push_back(slot_windows[slot][0]);
+        response_group.push_back(slot_group[slot]);
+        response_slot.push_back(slot);
+        response_tick.push_back(ticks + RESPONSE_TICKS);
+        if (slot_group[slot] == GROUPS - 1) begin
+          void'(slot_windows[slot].pop_front());
+          slot_group[slot] = 0;
+          slot_blocked_until[slot] = ticks + RESPONSE_TICKS + AVAIL_LOW_TICKS;
+          avail_seen_high[slot] = 1'b0;
+        end else begin
+          slot_group[slot]++;
+          slot_blocked_until[slot] = ticks + 1;
+        end
+        slot_wait[slot] = -1;
+      end
+    end
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      if (slot_wait[candidate] > 0) begin
+        slot_wait[candidate]--;
+      end
+    end
+  endfunction
+
+  function automatic bit reset_blocked();
+    return rst_n !== 1'b1 || release_cycle < 0 || cycle < release_cycle + RESET_TICKS;
+  endfunction
+
+  function automatic void negedge_step();
+    bit ticked;
+    bit will_tick;
+    cycle++;
+    ticked = ticks != ticks_seen;
+    ticks_seen = ticks;
+
+    // observe the last tile clock edge
+    if (ticked) begin
+      if (rst_n === 1'b0) begin
+        reset_low_ticks++;
+        if (reset_low_ticks >= RESET_TICKS) begin
+          check_reset_outputs();
+          clear_traffic();
+        end
+      end else if (release_cycle >= 0) begin
+        check_response();
+        if (!reset_blocked()) begin
+          check_rules();
+        end
+      end
+    end
+
+    // rst_n, counted in clocked cycles
+    if (rst_n === 1'b1 && reset_request) begin
+      rst_n = 1'b0;
+      reset_request = 1'b0;
+      reset_low_ticks = 0;
+      release_cycle = -1;
+    end else if (rst_n === 1'b0 && reset_low_ticks >= reset_length) begin
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      clear_traffic();
+    end
+
+    // next pair
+    if (!burst_active && !burst_due && pairs_sent < pairs_to_send && !reset_blocked()) begin
+      if (burst_gap > 0) begin
+        burst_gap--;
+      end else begin
+        burst_due = 1'b1;
+        burst_due_cycle = cycle;
+      end
+    end
+
+    // gate for the edge at the end of this cycle, with ctl_busy as registered at the top
+    will_tick = !gated_run || burst_due || burst_active || busy_registered || rst_n !== 1'b1
+             || release_cycle < 0 || cycle <= release_cycle + RESET_TICKS;
+    gate_open = will_tick;
+    busy_registered = ctl_busy === 1'b1;
+
+    if (will_tick && !reset_blocked()) begin
+      start_burst_if_allowed();
+      drive_burst();
+      drive_request();
+    end else begin
+      drive_idle();
+    end
+
+    if (ticked && rst_n === 1'b1) begin
+      open_previous = win_open === 1'b1 && !burst_active && cycle > last_chunk_cycle;
+    end
+  endfunction
+
+  task automatic apply_reset(int length);
+    reset_length = length;
+    reset_request = 1'b1;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+  endtask
+
+  // scenario helpers
+
+  task automatic wait_windows(int count, int timeout_cycles, string what);
+    int limit;
+    limit = cycle + timeout_cycles;
+    while (windows_checked < count && cycle < limit && !finished) begin
+      @(negedge clk_dsp);
+    end
+    if (windows_checked < count) begin
+      fail($sformatf("%s: %0d of %0d windows read after %0d cycles (%0d pairs sent, win_open %b, dec_avail %b)",
+                     what, windows_checked, count, timeout_cycles, pairs_sent, win_open, dec_avail));
+    end
+  endtask
+
+  task automatic run_all_pairs(int timeout_cycles);
+    wait_windows(windows_checked + 2 * (pairs_to_send - pairs_sent) + outstanding_windows(), timeout_cycles,
+                 "case");
+    wait_cycles(50);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_dsp);
+  endtask
+
+  function automatic void set_traffic(int minimum_gap, int maximum_gap, int zero_percent, int long_percent,
+                                      int request_delay, bit random_order);
+    gap_min = minimum_gap;
+    gap_max = maximum_gap;
+    gap_zero_percent = zero_percent;
+    long_gap_percent = long_percent;
+    request_delay_max = request_delay;
+    random_slot_order = random_order;
+  endfunction
+
+  // tests
+
+  task automatic test_back_to_back();
+    load_case("tile_nominal");
+    set_traffic(0, 0, 100, 0, 0, 1'b0);
+    run_all_pairs(200 * num_pairs + 1000);
+    note($sformatf("longest interval between bursts after the second: %0d cycles", longest_start_interval));
+    if (longest_start_interval > 2 * WIN_LEN) begin
+      fail($sformatf("back-to-back bursts came %0d cycles apart, more than 2L = %0d", longest_start_interval,
+                     2 * WIN_LEN));
+    end
+  endtask
+
+  task automatic test_gaps();
+    load_case("tile_nominal");
+    set_traffic(0, 80, 30, 0, 30, 1'b1);
+    run_all_pairs(400 * num_pairs + 1000);
+  endtask
+
+  task automatic test_hold();
+    int sent_before;
+    load_case("tile_nominal");
+    set_traffic(0, 0, 100, 0, 0, 1'b0);
+    wait_windows(4, 2000, "traffic before the hold");
+    request_enable = 1'b0;
+    sent_before = pairs_sent;
+    wait_cycles(1000);
+    note($sformatf("%0d pairs taken during the hold, win_open low for the last %0d cycles", pairs_sent - sent_before,
+                   open_low_streak));
+    if (open_low_streak < 600) begin
+      fail($sformatf("win_open low for only %0d cycles at the end of a 1000-cycle hold", open_low_streak));
+    end
+    if (dec_avail !== 2'b11) begin
+      fail($sformatf("dec_avail is %b after the hold", dec_avail));
+    end
+    request_enable = 1'b1;
+    run_all_pairs(200 * num_pairs + 1000);
+  endtask
+
+  task automatic test_reset();
+    int target_index;
+    load_case("tile_nominal");
+    set_traffic(0, 20, 50, 0, 8, 1'b1);
+
+    // in the middle of a burst
+    wait_windows(8, 3000, "traffic before the first reset");
+    target_index = 3 + random_below(8);
+    while (!(burst_active && burst_index == target_index)) begin
+      @(negedge clk_dsp);
+    end
+    apply_reset(RESET_TICKS + 2);
+    windows_checked = 0;
+    note("restart after rst_n in a burst");
+
+    // with decisions waiting to be read, at the minimum length
+    wait_windows(6, 3000, "traffic before the second reset");
+    request_enable = 1'b0;
+    wait (dec_avail != 2'b00);
+    wait_cycles(random_below(20));
+    apply_reset(RESET_TICKS);
+    request_enable = 1'b1;
+    windows_checked = 0;
+    note("restart after rst_n with decisions waiting");
+    run_all_pairs(300 * num_pairs + 1000);
+  endtask
+
+  task automatic test_corner();
+    load_case("tile_corner");
+    set_traffic(0, 4, 70, 0, 6, 1'b1);
+    run_all_pairs(300 * num_pairs + 1000);
+  endtask
+
+  task automatic test_drift();
+    load_case("tile_drift");
+    set_traffic(0, 0, 100, 0, 0, 1'b0);
+    run_all_pairs(200 * num_pairs + 1000);
+  endtask
+
+  task automatic test_gated();
+    load_case("tile_nominal");
+    gated_run = 1'b1;
+    set_traffic(0, 60, 40, 20, 20, 1'b1);
+    run_all_pairs(600 * num_pairs + 2000);
+  endtask
+
+  // run
+
+  task automatic watchdog(int limit_us);
+    #(limit_us * 1us);
+    fail($sformatf("watchdog: %s still running after %0d us", test_name, limit_us));
+    finish_run();
+  endtask
+
+  initial begin
+    // settings
+    test_name = "back_to_back";
+    seed = 1;
+    period_ns = 1.176;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ps = int'(period_ns * 500.0 + 0.5);
+    random_state = 32'h6b8b_4567 ^ (32'(seed) * 32'h9e37_79b9);
+    if (random_state == '0) begin
+      random_state = 32'h1;
+    end
+    repeat (4) void'(random_word());
+
+    // bench state
+    cycle = 0;
+    ticks = 0;
+    ticks_seen = 0;
+    error_count = 0;
+    finished = 1'b0;
+    gated_run = 1'b0;
+    gate_open = 1'b1;
+    request_enable = 1'b1;
+    windows_checked = 0;
+    last_delivery_tick = -1;
+    idle_since_tick = 0;
+    last_chunk_cycle = -1;
+    burst_start_cycle = -1;
+    burst_due_cycle = 0;
+    reset_low_ticks = 0;
+    open_low_streak = 0;
+    pairs_to_send = 0;
+    set_traffic(0, 0, 100, 0, 0, 1'b0);
+    clear_traffic();
+
+    // ports, with rst_n low from the start
+    clk_dsp = 1'b0;
+    rst_n = 1'b0;
+    reset_length = 2 * RESET_TICKS;
+    reset_request = 1'b0;
+    release_cycle = -1;
+    busy_registered = 1'b0;
+    bursts_started = 0;
+    previous_start_cycle = 0;
+    longest_start_interval = 0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    drive_idle();
+    note($sformatf("test %s seed %0d, clk_dsp %.3f ns", test_name, seed, period_ns));
+
+    fork
+      forever begin
+        #(half_ps * 1ps);
+        clk_dsp = ~clk_dsp;
+      end
+      forever begin
+        @(posedge tile_clock);
+        ticks++;
+      end
+      forever begin
+        @(negedge clk_dsp);
+        negedge_step();
+      end
+      watchdog(40);
+      begin
+        wait (error_count >= MAX_ERRORS);
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "back_to_back": test_back_to_back();
+      "gaps": test_gaps();
+      "hold": test_hold();
+      "reset": test_reset();
+      "corner": test_corner();
+      "drift": test_drift();
+      "gated": test_gated();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (outstanding_windows() != 0 || response_tick.size() != 0) begin
+      fail($sformatf("%0d windows still loaded at the end", outstanding_windows()));
+    end
+    note($sformatf("%0d windows checked in %0d tile clock cycles", windows_checked, ticks));
+    finish_run();
+  end
+
+endmodule
