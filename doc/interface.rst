@@ -509,9 +509,20 @@ clk_dsp side:
 
 - The request synchronizer (two flops) has no reset. ack takes the
   synchronized request at every edge and has no reset either.
-- A capture happens at an edge where the synchronized request is 1, ack is 0
-  and the clk_dsp side is out of reset. The configuration register then
-  takes transfer, fetch is cleared and config_loaded is set.
+- ``rst_ring_n`` also passes a two-flop reset synchronizer in clk_dsp.
+- A capture happens at an edge where the synchronized request is 1, ack is 0,
+  the clk_dsp side is out of reset and the synchronized ring reset is
+  released. The configuration register then takes transfer, fetch is cleared
+  and config_loaded is set.
+
+The ring reset gates the capture because the ring side is random at power-up
+until its own reset has acted, three clk_ring edges after ``rst_ring_n``
+falls. In that time it can raise a request with random transfer data, and a
+clk_dsp side whose reset has already ended would take it. With the gate,
+clk_dsp sees the ring reset two clk_dsp cycles after the pin falls, long
+before the ring side can act, and sees it end while the ring side is still
+held in reset for three more clk_ring edges. Every request that rises after
+that is a real one.
 - The clk_dsp reset sets the configuration to the defaults {4, 0, 0}, clears
   config_loaded and sets fetch. fetch crosses to the ring side as a level.
 
@@ -552,9 +563,9 @@ clk_dsp side keeps the settings it had.
      - Ignored, and not passed on.
    * - Ring reset during a handshake
      - req and pending are cleared and the ring registers and shadow go to
-       their defaults. A request already raised has lasted at least one
-       clk_ring cycle, so clk_dsp captures it as a whole set unless clk_dsp
-       is itself in reset. No further request follows.
+       their defaults. A request already raised is captured as a whole set
+       if clk_dsp saw it before the ring reset reached its synchronizer, and
+       not at all otherwise. No further request follows.
    * - clk_dsp reset during a handshake
      - Nothing is captured while in reset. ack keeps following the request,
        so the ring side finishes its handshake. After the reset the fetch
@@ -929,6 +940,11 @@ handshake state.
      - 2
      - none
      - every edge
+   * - ring reset synchronizer
+     - clk_dsp
+     - 2
+     - none
+     - every edge, from ``rst_ring_n``
    * - ack
      - clk_dsp
      - 1
