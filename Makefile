@@ -1,0 +1,205 @@
+# Diabase-MLSE: cases, benches, synthesis, layout and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+# build/ is normally a link to a cache folder; a clean checkout gets a plain folder.
+$(shell mkdir -p "$$(readlink -m build)")
+BUILD := build
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR
+
+SIGNOFF := signoff
+SYNTH_SLVT_MAX_PERCENT := 35
+
+include tools/tools.mk
+
+.PHONY: all cases bench synth-tile synth-top libs ci signoff early early-tile early-top \
+  signoff-quick equivalence-tile check-placed-tile check-placed-top FORCE
+all: synth-tile synth-top
+
+# Content stamps
+# A stamp holds the hash of its inputs' content and of the settings, and is rewritten only when
+# that hash changes, so a stage reruns on a changed input and never on a new date alone.
+# $(call stamp_rule,STAMP,FILES,SETTINGS)
+define stamp_rule
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) /dev/null; printf '%s\n' '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Design descriptions
+# $(call design_field,LEVEL,PYTHON_KEYS) prints one field of designs/LEVEL.json, a list as words.
+design_field = $(shell python3 -c 'import json; value = json.load(open("designs/$(1).json"))$(2); \
+  print(" ".join(value) if isinstance(value, list) else value)')
+TILE_FILES := $(call design_field,mlse_tile,["files"])
+TOP_FILES := $(call design_field,mlse_top,["files"])
+
+# Test cases
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+# Kit Liberty
+# Synthesis and layout read uncompressed copies, kept in build/ and never in the repository.
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+LIB_DIR := $(BUILD)/lib
+KIT_LIB_GZ := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_*_nldm_2*.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_*_SLVT_*_nldm_2*.lib.gz)
+LIBERTY := $(patsubst $(KIT_LIB)/%.lib.gz,$(LIB_DIR)/%.lib,$(KIT_LIB_GZ))
+
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@.part
+	mv $@.part $@
+
+libs: $(LIBERTY)
+
+# $(call corner_libs,CORNER): LVT first, whose flops and clock gates are the only ones used,
+# then the SLVT logic cells
+lib_groups = $(foreach group,AO_$(1)_$(2)_nldm_211120 INVBUF_$(1)_$(2)_nldm_220122 \
+  OA_$(1)_$(2)_nldm_211120 SIMPLE_$(1)_$(2)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib)
+corner_libs = $(call lib_groups,LVT,$(1)) $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+  $(call lib_groups,SLVT,$(1))
+SLOW_LIBS := $(call corner_libs,SS)
+
+# Synthesis
+TILE_DIR := $(BUILD)/mlse_tile
+TOP_DIR := $(BUILD)/mlse_top
+TILE_SDC := constraints/mlse_tile.sdc
+TOP_SDC := constraints/mlse_top.sdc
+TILE_NETLIST := $(TILE_DIR)/synth.v
+TOP_NETLIST := $(TOP_DIR)/synth.v
+
+$(eval $(call stamp_rule,$(TILE_DIR)/synth.sha,$(TILE_FILES) $(SYNTH_SCRIPT) $(TILE_SDC),$(SYNTH_SETTINGS)))
+$(eval $(call stamp_rule,$(TOP_DIR)/synth.sha,$(TOP_FILES) $(SYNTH_SCRIPT) $(TOP_SDC),$(SYNTH_SETTINGS)))
+
+$(TILE_NETLIST): $(TILE_DIR)/synth.sha | $(SLOW_LIBS)
+	$(call synthesize,mlse_tile,$(TILE_SDC),$(TILE_DIR),,$(TILE_FILES))
+	cat $(TILE_DIR)/summary.txt
+
+# The tile is a hardened block, so the top keeps it as a black box.
+$(TOP_NETLIST): $(TOP_DIR)/synth.sha | $(SLOW_LIBS)
+	$(call synthesize,mlse_top,$(TOP_SDC),$(TOP_DIR),mlse_tile,$(TOP_FILES))
+	cat $(TOP_DIR)/summary.txt
+
+synth-tile: $(TILE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# Layout stages, from the floorplan to the hand-off views, and the project's own checks
+-include flow/layout.mk
+-include scripts/checks.mk
+OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top
+
+# Benches in our own simulator
+# Each run of designs/LEVEL.json passes when the simulator ends cleanly and the last line is
+# BENCH PASS.
+# $(call run_benches,LEVEL,EXTRA_FILES)
+define run_benches
+mkdir -p $(BUILD)/$(1)/bench
+python3 -c 'import json; print("\n".join(json.load(open("designs/$(1).json"))["bench"]["plusargs"]))' \
+  > $(BUILD)/$(1)/bench/runs.txt
+failed=0; \
+while IFS= read -r args; do \
+  name=$$(echo "$$args" | sed -e 's/^+//' -e 's/ +/,/g'); \
+  log=$(BUILD)/$(1)/bench/$$name.log; \
+  period=$$(python3 -c 'import json; print(json.load(open("designs/$(1).json"))["clocks"][0]["period_ns"])'); \
+  status=0; \
+  $(call simulate,$(call design_field,$(1),["bench"]["top"]),$(2) $(call design_field,$(1),["files"]) \
+    $(call design_field,$(1),["bench"]["files"]),$$args +period_ns=$$period,$$log) || status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$(1) $$name: pass"; \
+  else echo "$(1) $$name: FAIL ($$log)"; failed=1; fi; \
+done < $(BUILD)/$(1)/bench/runs.txt; \
+exit $$failed
+endef
+
+bench:
+	$(call run_benches,mlse_tile,)
+	$(call run_benches,mlse_top,$(wildcard tb/models/*.sv))
+
+# Sign-off
+signoff-quick:
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench
+
+# Both levels are judged on their placed layouts.
+TILE_EARLY ?= $(TILE_PLACED_DEF)
+TOP_EARLY ?= $(TOP_PLACED_DEF)
+
+early-tile: $(TILE_EARLY)
+	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE_EARLY)
+
+early-top: $(TOP_EARLY)
+	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP_EARLY)
+
+early: early-tile early-top
+
+# The files that signoff/mlse_tile.toml and signoff/mlse_top.toml name
+SIGNOFF_INPUTS := $(TILE_NETLIST) $(TILE_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_VIEWS) \
+  $(TOP_NETLIST) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+
+signoff: $(SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/mlse_tile.toml
+	$(SIGNOFF) run signoff/mlse_top.toml
+	$(MAKE) $(LAYOUT_CHECKS) $(OWN_CHECKS)
+
+# Equivalence of the placed tile with its RTL
+# Scan is compared in functional mode: scan_en is held at 0 and the scan outputs, tied low in
+# the RTL and driven by the chains in the layout, are taken off both sides.
+EQUIV_DIR := $(BUILD)/ci/equivalence_tile
+
+equivalence-tile: $(TILE_PLACED_NETLIST) $(TILE_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
+	$(call reference,mlse_tile,$(TILE_FILES),$(EQUIV_DIR)/ref/ref.v,scan_out)
+	python3 -c "$$WITHOUT_PORT" scan_out < $(TILE_PLACED_NETLIST) > $(EQUIV_DIR)/net/net.v
+	cp -r $(TILE_DIR)/stages $(EQUIV_DIR)/stages
+	$(call equivalence,$(realpath $(BUILD))/ci/equivalence_tile,mlse_tile,clk_dsp,scan_en: 0,\
+	  $(realpath $(SLOW_LIBS) $(KIT_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib))
+
+# Turns an output port of a flat structural netlist into a plain wire.
+define WITHOUT_PORT
+import re, sys
+port = sys.argv[1]
+text = sys.stdin.read()
+header = re.search(r"\bmodule\s+\S+\s*\((.*?)\);", text, re.S)
+names = [name.strip() for name in header.group(1).split(",")]
+kept = ", ".join(name for name in names if name != port)
+text = text[:header.start(1)] + kept + text[header.end(1):]
+pattern = r"\boutput(\s*\[[^]]*\])?\s+" + re.escape(port) + r"\s*;"
+text, count = re.subn(pattern, r"wire\1 " + port + ";", text, count=1)
+if count != 1:
+    sys.exit("the netlist has no output " + port)
+sys.stdout.write(text)
+endef
+export WITHOUT_PORT
+
+# Placed-design checks, in both modes
+PLACED_CHECK_LIBS = $(SLOW_LIBS) $(KIT_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+TOP_CHECK_LIBS = $(PLACED_CHECK_LIBS) $(TILE_DIR)/mlse_tile_SS.lib
+TOP_ASYNC_INPUTS := rst_dsp_n rst_ring_n
+
+check-placed-tile: $(TILE_PLACED_DEF)
+	$(foreach mode,func shift,$(call check_placed,$(TILE_DIR)/placed.odb,$(TILE_SDC),$(mode),\
+	  $(PLACED_CHECK_LIBS),$(TILE_DIR)/check_placed_$(mode).log,)$(newline))
+
+check-placed-top: $(TOP_PLACED_DEF) $(TILE_VIEWS)
+	$(foreach mode,func shift,$(call check_placed,$(TOP_DIR)/placed.odb,$(TOP_SDC),$(mode),\
+	  $(TOP_CHECK_LIBS),$(TOP_DIR)/check_placed_$(mode).log,$(TOP_ASYNC_INPUTS))$(newline))
+
+# Continuous integration
+# The tile is placed, checked, proved equal to its RTL and held to its limits, then the top.
+ci:
+	$(MAKE) signoff-quick
+	$(MAKE) check-placed-tile
+	$(MAKE) equivalence-tile
+	$(MAKE) early-tile
+	$(MAKE) check-placed-top
+	$(MAKE) early-top
+	$(MAKE) $(LAYOUT_CHECKS)

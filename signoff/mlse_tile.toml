@@ -1,0 +1,38 @@
+include = "signoff/mlse_tile.limits.toml"
+design = "designs/mlse_tile.json"
+
+[files]
+synth = "build/mlse_tile/synth.v"
+def = "build/mlse_tile/final.def"
+gds = "build/mlse_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_tile.sdc"]
+
+# Tile budgets: the top keeps 70% of the period outside the tile
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
