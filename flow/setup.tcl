@@ -1,0 +1,278 @@
+# Kit views, wire values and stage output shared by every stage
+
+set platform_dir $::env(PLATFORM_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+proc read_kit_lefs {} {
+  foreach lef $::env(KIT_LEFS) {
+    read_lef $lef
+  }
+}
+
+proc read_kit_liberty {corner} {
+  foreach liberty $::env(LIBERTY_$corner) {
+    read_liberty $liberty
+  }
+}
+
+proc set_kit_rules {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
+}
+
+proc check_constraints {stage} {
+  set report $::env(STAGE_DIR)/$stage.constraints.rpt
+  check_setup -verbose > $report
+  set text [string trim [read [set file [open $report]]]]
+  close $file
+  return $text
+}
+
+proc save_stage {stage} {
+  write_db $::env(STAGE_DIR)/$stage.odb
+  write_def $::env(STAGE_DIR)/$stage.def
+}
+
+proc report_stage_timing {stage} {
+  set report $::env(STAGE_DIR)/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+  report_checks -path_delay min -group_path_count 2 >> $report
+  set worst [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  puts [format "%s timing: worst slack %.1f ps, WNS %.1f ps, TNS %.1f ps" $stage $worst [expr {min($worst, 0.0)}] $tns]
+  report_design_area
+}
+
+# Stages from the clock tree on time the slow and the fast corner in one session.
+proc read_timing_corners {corners {extra_views {}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach liberty [concat $::env(LIBERTY_$corner) [string map [list CORNER $corner] $extra_views]] {
+      read_liberty -corner $corner $liberty
+    }
+  }
+}
+
+# Port budgets follow the built tree, so the constraints are read again behind it.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+}
+
+proc set_clock_wire_rc {layer} {
+  global platform_dir
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  set_wire_rc -clock -layer $layer
+}
+
+proc cell_area {{pattern *}} {
+  set area 0.0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [string match $pattern [$inst getName]]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
+# Setup and hold at each corner, with the clock trees
+proc report_corner_timing {stage corners} {
+  set report $::env(STAGE_DIR)/$stage.timing.rpt
+  set file [open $report w]
+  close $file
+  foreach corner $corners {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+    report_clock_skew -setup -corner $corner >> $report
+    report_clock_skew -hold -corner $corner >> $report
+    report_clock_latency -corner $corner >> $report
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts [format "%s timing %s: setup slack %.1f ps (WNS %.1f, TNS %.1f), hold slack %.1f ps (WNS %.1f, TNS %.1f)" \
+      $stage $corner $setup [expr {min($setup, 0.0)}] [sta::total_negative_slack -max -corner $corner] \
+      $hold [expr {min($hold, 0.0)}] [sta::total_negative_slack -min -corner $corner]]
+  }
+  report_design_area
+}
+
+# Global route with its overflow, from the congestion report. The router
+# writes no report where there is none, so an old one is removed first.
+proc global_route_overflow {stage} {
+  set report $::env(STAGE_DIR)/${stage}_congestion.rpt
+  file delete $report
+  global_route -congestion_report_file $report -verbose
+  set overflow 0
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {congestion:(\d+)} $line -> tracks]} {
+        incr overflow $tracks
+        incr edges
+      }
+    }
+    close $file
+  }
+  puts "$stage overflow: $overflow tracks on $edges gcell edges"
+  return $overflow
+}
+
+# The kit has no antenna rules, so a violation here means a changed LEF.
+proc check_routed_antennas {stage} {
+  set violations [check_antennas -report_file $::env(STAGE_DIR)/${stage}_antennas.rpt]
+  puts "$stage antenna violations: $violations"
+  if {$violations > 0} {
+    error "antenna violations after routing, see $::env(STAGE_DIR)/${stage}_antennas.rpt"
+  }
+}
+
+# Router check, database, DEF and netlists of a filled layout. The database
+# and the DEF are written ahead of extraction, which drops the router's patches.
+proc finish_layout {stage physical_cells} {
+  set report $::env(STAGE_DIR)/${stage}_drc.rpt
+  drt::check_drc -output_file $report
+  set markers 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+  puts "$stage router check: $markers violations"
+  save_stage $stage
+  write_verilog $::env(STAGE_DIR)/${stage}_physical.v
+  write_verilog -remove_cells $physical_cells $::env(STAGE_DIR)/$stage.v
+}
+
+# One extraction serves every corner, since the kit has one set of RC rules.
+proc extract_corner_parasitics {stage spef_corners timing_corners} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  foreach corner $spef_corners {
+    write_spef $::env(STAGE_DIR)/${stage}_$corner.spef
+  }
+  foreach corner $timing_corners {
+    read_spef -corner $corner $::env(STAGE_DIR)/${stage}_$corner.spef
+  }
+}
+
+# Area, utilization, hold buffers and the clock tree
+proc report_layout_figures {stage tap_cell filler_cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set tap_area 0.0
+  set hold_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+    } elseif {$name eq $tap_cell} {
+      set tap_area [expr {$tap_area + $size}]
+    } elseif {$name ni $filler_cells} {
+      incr cells
+      set area [expr {$area + $size}]
+      if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $size}]
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  puts [format "%s cells: %d, cell area %.1f um2, taps %.1f um2, macros %.1f um2" $stage $cells $area $tap_area $macro_area]
+  puts [format "%s utilization: %.1f%% of the core, cells, taps and macros (%.1f um2)" $stage \
+    [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}] $core_area]
+  puts [format "%s hold buffers: %.1f um2, %.2f%% of the cell area" $stage $hold_area [expr {100.0 * $hold_area / $area}]]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    report_clock_figures $stage $corner $corner
+  }
+}
+
+# Insertion delay and its spread at the registers of each clock, early and
+# late derates included, from the rising edges
+proc report_clock_figures {stage corner {scene ""}} {
+  if {$scene eq ""} {
+    with_output_to_variable text {report_clock_latency}
+  } else {
+    with_output_to_variable text {report_clock_latency -corner $scene}
+  }
+  set clock ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      set done 0
+    } elseif {$clock ne "" && !$done && [regexp {^\s*([-\d.]+)\s+([-\d.]+) latency$} $line -> early late]} {
+      set spread [expr {$late - $early}]
+      puts [format "%s clock %s %s: insertion %.1f to %.1f ps, spread %.1f ps" $stage $clock $corner $early $late $spread]
+      set done 1
+    }
+  }
+}
+
+# Mean of the early and the late rising arrival of a clock at a pin, in ps
+proc clock_pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Mean of a block's least and most clock tree delays, at a given input slew,
+# from its timing view
+proc block_tree_delay {liberty slew} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $text -> index]} {
+    error "no slew index in $liberty"
+  }
+  set slews [split $index ,]
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"\)} $kind]
+    if {![regexp $pattern $text -> values]} {
+      error "no $kind in $liberty"
+    }
+    set values [split $values ,]
+    set delay [lindex $values end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set delay [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+# Mean arrival at the top's own clk_dsp registers against that at each tile's
+# registers, which is the arrival at its clock pin plus its own tree
+proc report_clock_balance {stage corner liberty} {
+  set top [mean_clock_arrival clk_dsp $corner]
+  set tiles {}
+  foreach pin [get_pins u_tile_r*_c*/clk_dsp] {
+    set arrival [expr {[clock_pin_arrival $pin clk_dsp $corner] + [block_tree_delay $liberty 20.0]}]
+    lappend tiles $arrival
+  }
+  set low [tcl::mathfunc::min {*}$tiles]
+  set high [tcl::mathfunc::max {*}$tiles]
+  set mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+  puts [format "clock balance %s %s: top registers %.1f ps, tile registers %.1f ps (%.1f to %.1f), tiles later by %.1f ps" \
+    $stage $corner $top $mean $low $high [expr {$mean - $top}]]
+  return [expr {$mean - $top}]
+}

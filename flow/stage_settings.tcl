@@ -1,0 +1,37 @@
+# Settings of the stages after placement, shared by the tile and the top
+
+# scan
+set scan_chain_limit 400
+set scan_buffer BUFx2_ASAP7_75t_L
+
+# The first stage of every synchronizer, by flat instance name. A chain may pass
+# through one but never end on it.
+set synchronizer_first_stage {\.u_\w*sync\.stage1\M}
+
+# clock tree
+# LVT buffers only, as for the flops. Clock wires are priced on M5, which the
+# trunks take, since the platform's default for clocks is far above it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 50
+
+# repair
+# Hold is met with a few ps in hand, since extraction and flat timing across
+# the levels read hold a little worse than the estimates here.
+set hold_margin 5
+set setup_margin 0
+
+# routing
+set route_layer_adjustment 0.25
+
+# fill
+# Each threshold flavour fills beside its own cells.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# corners timed from the clock tree on
+set timing_corners {SS FF}
+set view_corners {SS TT FF}

@@ -1,0 +1,39 @@
+# Top scan chains and the tile chains on the top's ports
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/stage_settings.tcl
+source $flow_dir/setup.tcl
+
+read_kit_liberty SS
+read_liberty $::env(TILE_VIEW_DIR)/mlse_tile_SS.lib
+read_db $::env(STAGE_DIR)/placed.odb
+read_sdc $::env(SDC)
+set_kit_rules
+
+# The clk_ring flops form the last chain, as the constraints time its ports.
+set tile_chains 0
+foreach mterm [[[ord::get_db] findMaster mlse_tile] getMTerms] {
+  if {[string match scan_in* [$mterm getName]]} {
+    incr tile_chains
+  }
+}
+set scan_level top
+set scan_first_port [expr {16 * $tile_chains}]
+set top_chains [expr {[llength [get_ports scan_in*]] - $scan_first_port}]
+set scan_domains [list clk_dsp [expr {$top_chains - 1}] clk_ring 1]
+set scan_chain_file $::env(STAGE_DIR)/scan_chains.txt
+source $flow_dir/scan_stitch.tcl
+
+# Scan enable switches in the flow, as in placement. Over the tiles only M6
+# and M7 are free, so long nets are priced as routed there.
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -signal -layers {M6 M7}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_stage_timing scan
+save_stage scan
