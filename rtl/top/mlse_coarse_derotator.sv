@@ -2,11 +2,13 @@
 //
 // The products use the Booth digits of the beat's cosine and sine, recoded once per beat, so
 // each derotator only selects and adds partial products. The half for rounding enters the same
-// sum, and the arithmetic shift by 6 then rounds half up.
+// sum, and the arithmetic shift by 6 then rounds half up. The sums are registered before the
+// saturation, because products, sum and saturation together missed the clock at placement.
 module mlse_coarse_derotator
   import mlse_pkg::*;
   import mlse_top_pkg::*;
 (
+  input  logic                   clk,
   input  logic [SAMPLE_BITS-1:0] sample,
   input  booth_t                 cosine_digits,
   input  booth_t                 sine_digits,
@@ -21,6 +23,8 @@ module mlse_coarse_derotator
   logic signed [AXIS_BITS-1:0] quadrature;
   logic [SUM_BITS-1:0]         sum_in_phase;
   logic [SUM_BITS-1:0]         sum_quadrature;
+  logic [SUM_BITS-1:0]         sum_in_phase_q;
+  logic [SUM_BITS-1:0]         sum_quadrature_q;
 
   assign in_phase = sample[AXIS_BITS-1:0];
   assign quadrature = sample[SAMPLE_BITS-1:AXIS_BITS];
@@ -46,6 +50,12 @@ module mlse_coarse_derotator
   assign sum_quadrature = product(quadrature, cosine_digits) + product(in_phase, minus_sine_digits)
                           + ROUND_HALF;
 
+  // sum register
+  always_ff @(posedge clk) begin
+    sum_in_phase_q <= sum_in_phase;
+    sum_quadrature_q <= sum_quadrature;
+  end
+
   function automatic logic [AXIS_BITS-1:0] saturate(input logic signed [7:0] value);
     if (value > 8'sd31) begin
       return 6'd31;
@@ -56,6 +66,6 @@ module mlse_coarse_derotator
     return value[AXIS_BITS-1:0];
   endfunction
 
-  assign rotated = {saturate(sum_quadrature[SUM_BITS-1:6]), saturate(sum_in_phase[SUM_BITS-1:6])};
+  assign rotated = {saturate(sum_quadrature_q[SUM_BITS-1:6]), saturate(sum_in_phase_q[SUM_BITS-1:6])};
 
 endmodule

@@ -1,8 +1,8 @@
 // Input stage: beat register, coarse derotation of the ten samples, and stream position
 //
-// An accepted beat is registered, looks up one sine and cosine pair for its phase, and is
-// derotated and saturated in the next cycle, so its samples reach the window buffer three edges
-// after acceptance. Space is reserved when a beat is accepted: in_ready stays high only while the
+// An accepted beat is registered, looks up one sine and cosine pair for its phase, is derotated
+// in the next cycle and saturated in the one after, so its samples reach the window buffer four
+// edges after acceptance. Space is reserved when a beat is accepted: in_ready stays high only while the
 // buffer, counted from the oldest pair still being sent, has room for the next beat as well.
 module mlse_input_stage
   import mlse_pkg::*;
@@ -42,6 +42,7 @@ module mlse_input_stage
   booth_t                                    sine_digits;
   booth_t                                    minus_sine_digits;
   logic [BEAT_SYMBOLS-1:0][SAMPLE_BITS-1:0]  rotated;
+  logic                                      sum_valid;
 
   assign accept = in_valid & in_ready;
 
@@ -107,6 +108,7 @@ module mlse_input_stage
   // ten derotators
   for (genvar i = 0; i < BEAT_SYMBOLS; i++) begin : gen_derotator
     mlse_coarse_derotator u_derotator (
+      .clk               (clk_dsp),
       .sample            (rotate_samples[i]),
       .cosine_digits     (cosine_digits),
       .sine_digits       (sine_digits),
@@ -118,9 +120,11 @@ module mlse_input_stage
   // result register and stream position
   always_ff @(posedge clk_dsp) begin
     if (reset) begin
+      sum_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      write_valid <= rotate_valid;
+      sum_valid <= rotate_valid;
+      write_valid <= sum_valid;
     end
   end
 
