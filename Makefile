@@ -94,7 +94,8 @@ synth-top: $(TOP_NETLIST)
 # Layout stages, from the floorplan to the hand-off views, and the project's own checks
 -include flow/layout.mk
 -include scripts/checks.mk
-OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top
+OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
+  clock-levels
 
 # Benches in our own simulator
 # Each run of designs/LEVEL.json passes when the simulator ends cleanly and the last line is
@@ -146,7 +147,7 @@ SIGNOFF_INPUTS := $(TILE_NETLIST) $(TILE_DIR)/final.def $(TILE_DIR)/final.gds $(
 signoff: $(SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/mlse_tile.toml
 	$(SIGNOFF) run signoff/mlse_top.toml
-	$(MAKE) $(LAYOUT_CHECKS) $(OWN_CHECKS)
+	$(MAKE) -k $(LAYOUT_CHECKS) $(OWN_CHECKS)
 
 # Equivalence of the placed tile with its RTL
 # Scan is compared in functional mode: scan_en is held at 0 and the scan outputs, tied low in

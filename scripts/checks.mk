@@ -81,3 +81,146 @@ cell-mix-tile: $(CELL_MIX_TILE)
 cell-mix-top: $(CELL_MIX_TOP)
 	@mkdir -p $(CHECK_DIR)
 	$(CELL_MIX) $(CELL_MIX_OPTIONS) --block mlse_tile $(CELL_MIX_TOP) | tee $(CHECK_DIR)/cell_mix_top.txt
+
+# Checks on the final layouts of both levels
+LEVEL_CHECK_DIR ?= $(CHECK_DIR)
+TILE_FINAL_NETLIST := $(TILE_DIR)/final.v
+TOP_FINAL_NETLIST := $(TOP_DIR)/final.v
+TILE_CHAINS := $(TILE_DIR)/scan_chains.txt
+TOP_CHAINS := $(TOP_DIR)/scan_chains.txt
+TILE_FINAL_SPEF = $(TILE_DIR)/final_$(1).spef
+TOP_FINAL_SPEF = $(TOP_DIR)/final_$(1).spef
+FINAL_SPEFS = $(foreach corner,SS TT FF,$(call TILE_FINAL_SPEF,$(corner)) $(call TOP_FINAL_SPEF,$(corner)))
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-selftest flat-timing flat-timing-selftest clock-levels \
+  clock-levels-selftest
+
+# Scan shift simulation
+# A run passes only when the simulator exits 0 and the bench's last line is BENCH PASS. Each
+# chain's length, inversions and result are in chains.txt beside the log.
+SCAN_SHIFT := python3 scripts/scan_shift.py
+SCAN_SHIFT_SECONDS ?= 1800
+SCAN_SHIFT_MODELS = $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(wildcard tb/models/*.sv)
+SCAN_SHIFT_TILE = --level mlse_tile --chains $(TILE_CHAINS)
+SCAN_SHIFT_TOP = --level mlse_top --chains $(TOP_CHAINS) --tile-netlist $(TILE_FINAL_NETLIST) \
+  --tile-chains $(TILE_CHAINS)
+
+# $(call scan_shift,NAME,NETLIST,BENCH_OPTIONS,OTHER_NETLISTS,EXPECTED)
+define scan_shift
+@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(KIT_CELL_DIR)"; exit 1; }
+@mkdir -p $(LEVEL_CHECK_DIR)/scan_shift_$(1)
+$(SCAN_SHIFT) bench $(3) --netlist $(2) --out $(LEVEL_CHECK_DIR)/scan_shift_$(1)/scan_shift_tb.sv
+@dir=$(LEVEL_CHECK_DIR)/scan_shift_$(1); status=0; \
+timeout $(SCAN_SHIFT_SECONDS) $(call simulate,scan_shift_tb,$(SCAN_SHIFT_MODELS) $(4) $(2) \
+  $$dir/scan_shift_tb.sv,,$$dir/sim.log) || status=$$?; \
+grep '^CHAIN' $$dir/sim.log > $$dir/chains.txt || true; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$dir/sim.log)" = "BENCH PASS" ]; then result=pass; else result=fail; fi; \
+cat $$dir/chains.txt; \
+grep -E '^(SUMMARY|BENCH)' $$dir/sim.log || tail -n 8 $$dir/sim.log; \
+echo "scan shift $(1): $$result (exit $$status, $$dir/sim.log)"; \
+[ $$result = $(5) ] || { echo "scan shift $(1): expected $(5)"; exit 1; }
+endef
+
+scan-shift-tile: $(TILE_FINAL_NETLIST) $(TILE_CHAINS) $(CELL_MODELS)
+	$(call scan_shift,tile,$(TILE_FINAL_NETLIST),$(SCAN_SHIFT_TILE),,pass)
+
+# The top's netlist holds the tiles as black boxes, so the tile's netlist serves all sixteen.
+scan-shift-top: $(TOP_FINAL_NETLIST) $(TOP_CHAINS) $(TILE_FINAL_NETLIST) $(TILE_CHAINS) $(CELL_MODELS)
+	$(call scan_shift,top,$(TOP_FINAL_NETLIST),$(SCAN_SHIFT_TOP),$(TILE_FINAL_NETLIST),pass)
+
+# A copy of each netlist with the scan inputs of two flops in different chains exchanged must fail.
+scan-shift-selftest: $(TILE_FINAL_NETLIST) $(TILE_CHAINS) $(TOP_FINAL_NETLIST) $(TOP_CHAINS) $(CELL_MODELS)
+	@mkdir -p $(LEVEL_CHECK_DIR)/scan_shift_broken
+	$(SCAN_SHIFT) break --netlist $(TILE_FINAL_NETLIST) --chains $(TILE_CHAINS) \
+	  --out $(LEVEL_CHECK_DIR)/scan_shift_broken/tile.v
+	$(call scan_shift,broken_tile,$(LEVEL_CHECK_DIR)/scan_shift_broken/tile.v,$(SCAN_SHIFT_TILE),,fail)
+	$(SCAN_SHIFT) break --netlist $(TOP_FINAL_NETLIST) --chains $(TOP_CHAINS) \
+	  --out $(LEVEL_CHECK_DIR)/scan_shift_broken/top.v
+	$(call scan_shift,broken_top,$(LEVEL_CHECK_DIR)/scan_shift_broken/top.v,$(SCAN_SHIFT_TOP),\
+	  $(TILE_FINAL_NETLIST),fail)
+	@echo "scan shift found both broken chains"
+
+# Flat timing and clock skew across the levels
+# One session for each corner and mode, from both final netlists and every tile's parasitics.
+FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(FINAL_SPEFS) $(TOP_SDC)
+FLAT_TIMING_DIR = $(LEVEL_CHECK_DIR)/flat_timing
+CLOCK_LEVELS_DIR = $(LEVEL_CHECK_DIR)/clock_levels
+
+# $(call flat_session,SCRIPT,CORNER,MODE,LOG,EXTRA_ENV)
+define flat_session
+FLAT_CORNER=$(2) FLAT_LIBERTY='$(call corner_libs,$(2))' FLAT_SDC=$(TOP_SDC) SIGNOFF_MODE=$(3) \
+  FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TILE_NETLIST=$(TILE_FINAL_NETLIST) \
+  FLAT_TOP_SPEF=$(call TOP_FINAL_SPEF,$(2)) FLAT_TILE_SPEF=$(call TILE_FINAL_SPEF,$(2)) $(5) \
+  $(PNR_RUN) $(1) > $(4) 2>&1
+endef
+
+# A failed session is noted and the others still run, so every table is printed.
+# $(call flat_timing_run,DIR,MODE,CORNER,CHECK,EXTRA_ENV)
+define flat_timing_run
+@echo "flat timing $(4) $(3) $(2) > $(1)/$(2)_$(3)_$(4).log"
+@$(call flat_session,scripts/flat_timing.tcl,$(3),$(2),$(1)/$(2)_$(3)_$(4).log,\
+  FLAT_CHECK=$(4) FLAT_REPORT=$(1)/$(2)_$(3)_$(4).rpt $(5)) || echo "$(2) $(3) $(4)" >> $(1)/failed
+@log=$(1)/$(2)_$(3)_$(4).log; \
+if grep -q '^flat timing $(4) $(3) $(2)$$' $$log; then sed -n '/^flat timing $(4) $(3) $(2)$$/,$$p' $$log | grep -v '^wrote '; \
+else grep -E '^(missing|flat design|\[ERROR|Error)' $$log || tail -n 12 $$log; fi
+endef
+
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@rm -f $(FLAT_TIMING_DIR)/failed
+	$(call flat_timing_run,$(FLAT_TIMING_DIR),func,SS,setup,)
+	$(call flat_timing_run,$(FLAT_TIMING_DIR),func,FF,hold,)
+	$(call flat_timing_run,$(FLAT_TIMING_DIR),shift,SS,setup,)
+	$(call flat_timing_run,$(FLAT_TIMING_DIR),shift,FF,hold,)
+	@if [ -e $(FLAT_TIMING_DIR)/failed ]; then echo "flat timing: FAIL in $$(paste -sd, $(FLAT_TIMING_DIR)/failed)"; exit 1; fi
+	@echo "flat timing: pass in both modes"
+
+# $(call clock_levels_run,DIR,CORNER,EXTRA_ENV)
+define clock_levels_run
+@echo "clock levels $(2) > $(1)/$(2).log"
+@$(call flat_session,scripts/clock_levels.tcl,$(2),func,$(1)/$(2).log,$(3)) || echo "$(2)" >> $(1)/failed
+@log=$(1)/$(2).log; \
+if grep -q '^insertion delay' $$log; then sed -n '/^insertion delay/,$$p' $$log; \
+else grep -E '^(missing|flat design|clock levels|\[ERROR|Error)' $$log || tail -n 12 $$log; fi
+endef
+
+clock-levels: $(FLAT_INPUTS)
+	@mkdir -p $(CLOCK_LEVELS_DIR)
+	@rm -f $(CLOCK_LEVELS_DIR)/failed
+	$(foreach corner,SS TT FF,$(call clock_levels_run,$(CLOCK_LEVELS_DIR),$(corner),)$(newline))
+	@if [ -e $(CLOCK_LEVELS_DIR)/failed ]; then echo "clock levels: FAIL at $$(paste -sd, $(CLOCK_LEVELS_DIR)/failed)"; exit 1; fi
+	@echo "clock levels: pass at every corner"
+
+# Each bad input must make a session fail that passes on the real one, for the reason named: the
+# func period cut to 900 ps, a missing tile SPEF, a tile SPEF whose names belong to no net, and for
+# the clocks the tile's clock nets at four times their resistance and capacitance.
+SELFTEST_DIR = $(LEVEL_CHECK_DIR)/level_selftest
+
+# $(call expect_failure,DIR,RUN,LOG,MESSAGE)
+define expect_failure
+@grep -qsx '$(2)' $(1)/failed || { echo "$(2) passed on a bad input"; exit 1; }
+@grep -qF '$(4)' $(3) || { echo "$(2) failed without '$(4)' in $(3)"; exit 1; }
+@rm -f $(1)/failed
+endef
+
+flat-timing-selftest: $(FLAT_INPUTS)
+	@mkdir -p $(SELFTEST_DIR)
+	@rm -f $(SELFTEST_DIR)/failed
+	sed 's/{func 1176 shift 10000}/{func 900 shift 10000}/' $(TOP_SDC) > $(SELFTEST_DIR)/short_period.sdc
+	! cmp -s $(TOP_SDC) $(SELFTEST_DIR)/short_period.sdc
+	sed 's/^\(\*[0-9][0-9]*\) /\1 other_/' $(call TILE_FINAL_SPEF,SS) > $(SELFTEST_DIR)/other_nets.spef
+	$(call flat_timing_run,$(SELFTEST_DIR),func,SS,setup,FLAT_SDC=$(SELFTEST_DIR)/short_period.sdc)
+	$(call expect_failure,$(SELFTEST_DIR),func SS setup,$(SELFTEST_DIR)/func_SS_setup.log,setup SS func: FAIL)
+	$(call flat_timing_run,$(SELFTEST_DIR),shift,SS,setup,FLAT_TILE_SPEF=$(SELFTEST_DIR)/absent.spef)
+	$(call expect_failure,$(SELFTEST_DIR),shift SS setup,$(SELFTEST_DIR)/shift_SS_setup.log,missing file)
+	$(call flat_timing_run,$(SELFTEST_DIR),shift,SS,setup,FLAT_TILE_SPEF=$(SELFTEST_DIR)/other_nets.spef)
+	$(call expect_failure,$(SELFTEST_DIR),shift SS setup,$(SELFTEST_DIR)/shift_SS_setup.log,annotated no driver)
+	@echo "flat timing failed on every bad input"
+
+clock-levels-selftest: $(FLAT_INPUTS)
+	@mkdir -p $(SELFTEST_DIR)
+	@rm -f $(SELFTEST_DIR)/failed
+	python3 scripts/scale_spef.py --nets '^clknet_' --factor 4 $(call TILE_FINAL_SPEF,FF) $(SELFTEST_DIR)/slow_clock.spef
+	$(call clock_levels_run,$(SELFTEST_DIR),FF,FLAT_TILE_SPEF=$(SELFTEST_DIR)/slow_clock.spef)
+	$(call expect_failure,$(SELFTEST_DIR),FF,$(SELFTEST_DIR)/FF.log,clock levels FF: FAIL)
+	@echo "clock levels failed on the bad input"
