@@ -5,23 +5,25 @@
 
 PNR_CPUS ?= 0-$(shell echo $$(($(PNR_THREADS) - 1)))
 PNR_RUN ?= taskset -c $(PNR_CPUS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+PNR_HOOKS ?= tools/pnr_hooks.tcl
 OPENROAD ?= openroad
 IMAGE_SCALE ?= magick
 KLAYOUT ?= klayout
 
 .PHONY: floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile layout-tile \
   floorplan-top place-top scan-top cts-top route-top final-top layout-top layout check-floorplan \
-  check-floorplan-tile check-floorplan-top check-floorplan-selftest check-final check-final-tile check-final-top
+  check-floorplan-tile check-floorplan-top check-floorplan-selftest check-final check-final-tile check-final-top \
+  check-final-selftest
 
 # Kit views
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 LAYOUT_LIBS := $(call corner_libs,SS) $(call corner_libs,TT) $(call corner_libs,FF)
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) KIT_LEFS='$(KIT_LEFS)' SIGNOFF_MODE=func \
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) KIT_LEFS='$(KIT_LEFS)' SIGNOFF_MODE=func PNR_HOOKS=$(PNR_HOOKS) \
   LIBERTY_SS='$(call corner_libs,SS)' LIBERTY_TT='$(call corner_libs,TT)' LIBERTY_FF='$(call corner_libs,FF)'
 LAYOUT_SETTINGS := $(PNR_RUN) $(KIT_LEFS) $(LAYOUT_LIBS)
-LAYOUT_COMMON := flow/setup.tcl flow/floorplan_settings.tcl
+LAYOUT_COMMON := flow/setup.tcl flow/floorplan_settings.tcl $(PNR_HOOKS)
 STAGE_COMMON := $(LAYOUT_COMMON) flow/stage_settings.tcl
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -141,6 +143,7 @@ layout-tile: final-tile views-tile
 TOP_PLACED_DEF := $(TOP_DIR)/placed.def
 TOP_PLACED_NETLIST := $(TOP_DIR)/placed.v
 TOP_PICTURE := $(TOP_DIR)/placed.png
+TOP_FINAL := $(TOP_DIR)/final.odb $(foreach corner,SS TT FF,$(TOP_DIR)/final_$(corner).spef)
 TOP_ENV := NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) TILE_VIEW_DIR=$(TILE_DIR)
 
 $(eval $(call stamp_rule,$(TOP_DIR)/floorplan.sha,$(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS) \
@@ -151,10 +154,31 @@ $(eval $(call stamp_rule,$(TOP_DIR)/placed.sha,$(TOP_DIR)/pdn.odb $(TOP_SDC) $(T
   $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,$(TOP_DIR)/picture.sha,$(TOP_PLACED_DEF) $(TILE_LEF) flow/picture.tcl,\
   $(OPENROAD) $(IMAGE_SCALE)))
+$(eval $(call stamp_rule,$(TOP_DIR)/scan.sha,$(TOP_DIR)/placed.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/scan.tcl \
+  flow/scan_stitch.tcl $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,$(TOP_DIR)/cts.sha,$(TOP_DIR)/scan.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/cts.tcl \
+  $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,$(TOP_DIR)/grt.sha,$(TOP_DIR)/cts.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/grt.tcl \
+  $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,$(TOP_DIR)/route.sha,$(TOP_DIR)/grt.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/route.tcl \
+  $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,$(TOP_DIR)/final.sha,$(TOP_DIR)/route.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/final.tcl \
+  $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
+$(eval $(call stamp_rule,$(TOP_DIR)/gds.sha,$(TOP_DIR)/final.def $(TILE_LEF) $(TILE_DIR)/final.gds $(KIT_LEFS) \
+  $(KIT_GDS) $(KLAYOUT_TECH) flow/gds.py,$(KLAYOUT)))
+$(eval $(call stamp_rule,$(TOP_DIR)/final_picture.sha,$(TOP_DIR)/final.def $(TILE_LEF) flow/picture.tcl,\
+  $(OPENROAD) $(IMAGE_SCALE)))
 $(TOP_DIR)/floorplan.sha: $(TOP_NETLIST) $(TILE_VIEWS)
 $(TOP_DIR)/pdn.sha: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/placed.sha: $(TOP_DIR)/pdn.odb
 $(TOP_DIR)/picture.sha: $(TOP_PLACED_DEF)
+$(TOP_DIR)/scan.sha: $(TOP_DIR)/placed.odb
+$(TOP_DIR)/cts.sha: $(TOP_DIR)/scan.odb
+$(TOP_DIR)/grt.sha: $(TOP_DIR)/cts.odb
+$(TOP_DIR)/route.sha: $(TOP_DIR)/grt.odb
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb
+$(TOP_DIR)/gds.sha: $(TOP_DIR)/final.def $(TILE_DIR)/final.gds
+$(TOP_DIR)/final_picture.sha: $(TOP_DIR)/final.def
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.sha | $(LAYOUT_LIBS)
 	$(call layout_stage,$(TOP_DIR),flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,$(TOP_ENV))
@@ -171,8 +195,35 @@ $(TOP_PICTURE): $(TOP_DIR)/picture.sha
 	  || { tail -n 30 $(TOP_DIR)/picture.log; exit 1; }
 	$(IMAGE_SCALE) $(TOP_DIR)/placed_full.png -resize 50% $@
 
+$(TOP_DIR)/scan.odb $(TOP_DIR)/scan.def $(TOP_DIR)/scan_chains.txt &: $(TOP_DIR)/scan.sha
+	$(call layout_stage,$(TOP_DIR),flow/top/scan.tcl,$(TOP_DIR)/scan.log,$(TOP_ENV))
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.sha
+	$(call layout_stage,$(TOP_DIR),flow/top/cts.tcl,$(TOP_DIR)/cts.log,$(TOP_ENV))
+
+$(TOP_DIR)/grt.odb $(TOP_DIR)/grt.def &: $(TOP_DIR)/grt.sha
+	$(call layout_stage,$(TOP_DIR),flow/top/grt.tcl,$(TOP_DIR)/grt.log,$(TOP_ENV))
+
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.sha
+	$(call layout_stage,$(TOP_DIR),flow/top/route.tcl,$(TOP_DIR)/route.log,$(TOP_ENV))
+
+$(TOP_FINAL) $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final_physical.v &: $(TOP_DIR)/final.sha
+	$(call layout_stage,$(TOP_DIR),flow/top/final.tcl,$(TOP_DIR)/final.log,$(TOP_ENV))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha
+	$(call layout_gds,mlse_top,$(TOP_DIR)/final.def,$(KIT_LEFS) $(TILE_LEF),$(TILE_DIR)/final.gds,$@,$(TOP_DIR)/gds.log)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final_picture.sha
+	$(call layout_picture,$(TOP_DIR)/final.def,$(TILE_LEF),$@,$(TOP_DIR)/final_picture.log)
+
 floorplan-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/placed.odb $(TOP_PICTURE)
+scan-top: $(TOP_DIR)/scan.odb
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_FINAL) $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+layout-top: final-top
+layout: layout-tile layout-top
 
 # Floorplan and scan check of both placed levels
 # $(call check_floorplan,LEVEL,DEF,LEFS,EXTRA_ENV)
@@ -189,6 +240,24 @@ check-floorplan-tile: $(TILE_PLACED_DEF)
 
 check-floorplan-top: $(TOP_PLACED_DEF) $(TILE_LEF)
 	$(call check_floorplan,top,$(TOP_PLACED_DEF),$(KIT_LEFS) $(TILE_LEF))
+
+# The same check of both routed levels, with the stitched chains and the routing layers
+check-final: check-final-tile check-final-top
+
+check-final-tile: $(TILE_DIR)/final.def
+	$(call check_floorplan,tile,$(TILE_DIR)/final.def,$(KIT_LEFS))
+
+check-final-top: $(TOP_DIR)/final.def $(TILE_LEF)
+	$(call check_floorplan,top,$(TOP_DIR)/final.def,$(KIT_LEFS) $(TILE_LEF))
+
+# On the routed top the check must also find a chain with flops of two clocks and one that ends
+# on a synchronizer's first stage.
+check-final-selftest: $(TOP_DIR)/final.def $(TILE_LEF)
+	for fault in chain_clock chain_end; do \
+	  status=0; $(call check_floorplan,top,$(TOP_DIR)/final.def,$(KIT_LEFS) $(TILE_LEF),CHECK_FAULT=$$fault) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check_floorplan gave $$status on the routed top with the fault $$fault"; exit 1; fi; \
+	done
+	@echo "check_floorplan found every fault of the routed top"
 
 # The check must find a miss (exit 1) in each of these faults, made in a copy of the placed design
 # in memory.

@@ -3,7 +3,6 @@
 # ports with the number of chains each gets, in the order of the chain ports.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -229,12 +228,12 @@ dict for {chain_port chain} $chains {
 # Tile chains at the top
 set tile_chains {}
 if {$scan_level eq "top"} {
+  set tile_chain_count [expr {$scan_first_port / 16}]
   foreach inst [$block getInsts] {
     if {![regexp {^u_tile_r([0-3])_c([0-3])$} [$inst getName] -> row column]} {
       continue
     }
     set tile [expr {4 * $row + $column}]
-    set tile_chain_count [expr {$scan_first_port / 16}]
     for {set chain 0} {$chain < $tile_chain_count} {incr chain} {
       set scan_output [$inst findITerm "scan_out\[$chain\]"]
       set top_port [expr {$tile * $tile_chain_count + $chain}]
@@ -264,6 +263,7 @@ set file [open $scan_chain_file w]
 puts $file "# Scan chains of [$block getName], written by the scan stage of the layout flow"
 puts $file "# Each flop captures SI in shift and drives the next SI from QN, so every flop inverts."
 puts $file "# chain PORT CLOCK LENGTH, then the flops from scan_in\[PORT\] to scan_out\[PORT\]"
+puts $file "# tile PORT INSTANCE CHAIN: scan_in\[PORT\] and scan_out\[PORT\] carry that chain of the tile"
 dict for {chain_port chain} $chains {
   lassign $chain clock names
   puts $file "chain $chain_port $clock [llength $names]"

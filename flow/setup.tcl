@@ -99,26 +99,32 @@ proc report_corner_timing {stage corners} {
   report_design_area
 }
 
-# Global route with its overflow, from the congestion report. The router
-# writes no report where there is none, so an old one is removed first.
-proc global_route_overflow {stage} {
+# Global route with its overflow, from the congestion report, which counts
+# against the capacity less the layer adjustment. The router writes no report
+# where there is none, so an old one is removed first. Returns the number of
+# edges whose usage passes the full capacity, where no free track is left.
+proc global_route_overflow {stage adjustment} {
   set report $::env(STAGE_DIR)/${stage}_congestion.rpt
   file delete $report
   global_route -congestion_report_file $report -verbose
   set overflow 0
   set edges 0
+  set full 0
   if {[file exists $report]} {
     set file [open $report]
     foreach line [split [read $file] "\n"] {
-      if {[regexp {congestion:(\d+)} $line -> tracks]} {
+      if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage tracks]} {
         incr overflow $tracks
         incr edges
+        if {$usage > floor($capacity / (1.0 - $adjustment))} {
+          incr full
+        }
       }
     }
     close $file
   }
-  puts "$stage overflow: $overflow tracks on $edges gcell edges"
-  return $overflow
+  puts "$stage overflow: $overflow tracks on $edges gcell edges over the adjusted capacity, $full edges over the full capacity"
+  return $full
 }
 
 # The kit has no antenna rules, so a violation here means a changed LEF.
@@ -263,7 +269,10 @@ proc block_tree_delay {liberty slew} {
 # Mean arrival at the top's own clk_dsp registers against that at each tile's
 # registers, which is the arrival at its clock pin plus its own tree
 proc report_clock_balance {stage corner liberty} {
-  set top [mean_clock_arrival clk_dsp $corner]
+  set registers [dict values [dict get [::clock_arrival::sinks clk_dsp] $corner]]
+  set top [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set top_low [tcl::mathfunc::min {*}$registers]
+  set top_high [tcl::mathfunc::max {*}$registers]
   set tiles {}
   foreach pin [get_pins u_tile_r*_c*/clk_dsp] {
     set arrival [expr {[clock_pin_arrival $pin clk_dsp $corner] + [block_tree_delay $liberty 20.0]}]
@@ -272,7 +281,89 @@ proc report_clock_balance {stage corner liberty} {
   set low [tcl::mathfunc::min {*}$tiles]
   set high [tcl::mathfunc::max {*}$tiles]
   set mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
-  puts [format "clock balance %s %s: top registers %.1f ps, tile registers %.1f ps (%.1f to %.1f), tiles later by %.1f ps" \
-    $stage $corner $top $mean $low $high [expr {$mean - $top}]]
+  puts [format "clock balance %s %s: top registers %.1f ps (%.1f to %.1f), tile registers %.1f ps (%.1f to %.1f), tiles later by %.1f ps" \
+    $stage $corner $top $top_low $top_high $mean $low $high [expr {$mean - $top}]]
   return [expr {$mean - $top}]
+}
+
+# Tool hooks
+# The file named by PNR_HOOKS may define hook_NAME for a step that needs a
+# command of the tool's own.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+proc run_hook {name} {
+  if {[info commands hook_$name] ne ""} {
+    puts "hook $name"
+    hook_$name
+  }
+}
+
+# One step of the matching between the top's registers and the tiles: a
+# buffer behind a root on the earlier side, or one taken out of the later
+# side. Returns the instance added or removed, or nothing where the means at
+# the slow corner already lie within the tolerance.
+proc match_clock_step {stage view tolerance buffer_cell} {
+  global timing_corners
+  set block [ord::get_db_block]
+  set gap [report_clock_balance $stage [lindex $timing_corners 0] $view]
+  if {abs($gap) <= $tolerance} {
+    return ""
+  }
+  set later [expr {$gap > 0 ? "gate_clock" : "register_clock"}]
+  set earlier [expr {$gap > 0 ? "register_clock" : "gate_clock"}]
+  set held [matching_cells]
+  unset_dont_touch [get_cells $held]
+  set changed ""
+  foreach inst [$block getInsts] {
+    if {[string match clock_match* [$inst getName]] &&
+        [string match ${later}_root* [[[[[$inst findITerm A] getNet] getFirstOutput] getInst] getName]]} {
+      # The repair's own removal refuses buffers of a clock tree, so the
+      # loads move to the buffer's input net by hand.
+      set changed [$inst getName]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+      }
+      puts "$stage clock matching: $changed taken out"
+      break
+    }
+  }
+  if {$changed eq ""} {
+    foreach inst [$block getInsts] {
+      if {[string match ${earlier}_root* [$inst getName]]} {
+        set root $inst
+      }
+    }
+    set net [[$root findITerm Y] getNet]
+    set box [$root getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name clock_match -net_name clock_match]
+    set changed [get_full_name $buffer]
+    puts "$stage clock matching: $changed added behind [$root getName]"
+  }
+  set_dont_touch [get_cells [matching_cells]]
+  return $changed
+}
+
+# Roots and matching buffers of the top's clock trees
+proc matching_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clock_match|register_clock_root|gate_clock_root)} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
 }

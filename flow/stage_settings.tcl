@@ -2,7 +2,6 @@
 
 # scan
 set scan_chain_limit 400
-set scan_buffer BUFx2_ASAP7_75t_L
 
 # The first stage of every synchronizer, by flat instance name. A chain may pass
 # through one but never end on it.
@@ -17,6 +16,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
+
+# Matching of the top's registers to the tiles' registers, at the slow corner
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_match_tolerance 8
+set clock_match_buffers 16
 
 # repair
 # Hold is met with a few ps in hand, since extraction and flat timing across

@@ -49,7 +49,7 @@ proc fanout_pins {net pin_name} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [[$inst getFirstOutput] getNet]
       } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq $pin_name} {
         lappend pins $iterm
@@ -57,6 +57,24 @@ proc fanout_pins {net pin_name} {
     }
   }
   return $pins
+}
+
+# Layers of a routed wire, the top layer of each via included
+set decoder [odb::dbWireDecoder]
+proc wire_layers {wire} {
+  global decoder
+  set layers {}
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      lappend layers [$decoder getLayer]
+    } elseif {$step == $::odb::dbWireDecoder_TECH_VIA} {
+      lappend layers [[$decoder getTechVia] getTopLayer]
+    } elseif {$step == $::odb::dbWireDecoder_VIA} {
+      lappend layers [[$decoder getVia] getTopLayer]
+    }
+  }
+  return [lsort -unique $layers]
 }
 
 # Whether a net reaches a port, through buffers and inverters
@@ -75,12 +93,41 @@ proc reaches_port {net port} {
       }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend nets [[[$iterm getInst] getFirstOutput] getNet]
       }
     }
   }
   return 0
+}
+
+# Clock port of a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net "NULL"
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    } else {
+      return ""
+    }
+  }
+  return ""
 }
 
 # The cell that drives a pin, through buffers and inverters
@@ -92,7 +139,7 @@ proc source_cell {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return $inst
     }
     set net "NULL"
@@ -143,8 +190,19 @@ proc move_pin {bterm x y layer_name} {
   $bpin setPlacementStatus PLACED
 }
 
+# First flop of the level's first chain of its own, in a stitched layout
+proc first_chain_flop {} {
+  global block level parameters
+  set port [expr {$level eq "tile" ? 0 : 16 * $parameters(TILE_SCAN_CHAINS)}]
+  set first [fanout_pins [[$block findBTerm "scan_in\[$port\]"] getNet] SI]
+  if {[llength $first] != 1} {
+    error "the fault needs a stitched chain on scan_in\[$port\]"
+  }
+  return [[lindex $first 0] getInst]
+}
+
 proc apply_fault {fault} {
-  global block die
+  global block die level parameters
   switch $fault {
     pin_side {
       set bterm [$block findBTerm clk_dsp]
@@ -188,6 +246,19 @@ proc apply_fault {fault} {
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + 1080}] $y
     }
+    chain_clock {
+      set flop [first_chain_flop]
+      set clock [[$block findBTerm clk_ring] getNet]
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $clock
+    }
+    chain_end {
+      set flop [first_chain_flop]
+      while {[llength [set next [fanout_pins [[$flop findITerm QN] getNet] SI]]] > 0} {
+        set flop [[lindex $next 0] getInst]
+      }
+      $flop rename "u_fault.u_reset_sync.stage1"
+    }
     default {
       error "no fault $fault"
     }
@@ -202,6 +273,7 @@ if {[catch {
   }
   set root [file normalize [file join [file dirname [info script]] ..]]
   source $root/flow/floorplan_settings.tcl
+  source $root/flow/stage_settings.tcl
   set package [open $root/rtl/common/mlse_pkg.sv]
   set package_text [read $package]
   close $package
@@ -437,9 +509,8 @@ if {[catch {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [odb::dbWire_getShapes $wire] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      foreach layer [wire_layers $wire] {
+        if {[$layer getRoutingLevel] > $top_level} {
           incr high_wires
         }
       }
@@ -644,6 +715,8 @@ if {[catch {
       set port [expr {$first_port + $chain}]
       set net [[$block findBTerm "scan_in\[$port\]"] getNet]
       set length 0
+      set clocks {}
+      set last ""
       while {1} {
         set next [fanout_pins $net SI]
         if {[llength $next] == 0} {
@@ -654,8 +727,9 @@ if {[catch {
           break
         }
         incr length
-        set net [[[lindex $next 0] getInst] findITerm QN]
-        set net [$net getNet]
+        set last [[lindex $next 0] getInst]
+        dict set clocks [clock_port [$last findITerm CLK]] 1
+        set net [[$last findITerm QN] getNet]
         if {$length > [llength $scan_flops]} {
           miss "scan: chain $chain loops"
           break
@@ -663,6 +737,12 @@ if {[catch {
       }
       if {![reaches_port $net "scan_out\[$port\]"]} {
         miss "scan: chain $chain from scan_in\[$port\] does not reach scan_out\[$port\]"
+      }
+      if {[dict size $clocks] > 1} {
+        miss "scan: chain $chain holds flops of [join [dict keys $clocks] {, }]"
+      }
+      if {$last ne "" && [regexp $synchronizer_first_stage [$last getName]]} {
+        miss "scan: chain $chain ends on the synchronizer stage [$last getName]"
       }
       if {$length > $limit} {
         miss "scan: chain $chain has $length flops, over $limit"

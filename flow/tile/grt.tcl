@@ -14,7 +14,7 @@ set_clock_wire_rc $clock_wire_layer
 # Signals and clocks stay on M2 to M5, and M1 serves only pin access.
 set_routing_layers -signal M2-$tile_top_layer -clock M2-$tile_top_layer
 set_global_routing_layer_adjustment M2-$tile_top_layer $route_layer_adjustment
-global_route_overflow placed
+global_route_overflow placed $route_layer_adjustment
 
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
@@ -29,8 +29,8 @@ check_placement
 global_route -end_incremental
 
 # A fresh route of the repaired design gives the overflow that detailed
-# routing starts from, and any stops the flow here.
-if {[global_route_overflow grt] > 0} {
+# routing starts from. An edge without a free track stops the flow here.
+if {[global_route_overflow grt $route_layer_adjustment] > 0} {
   error "global routing overflows, see $::env(STAGE_DIR)/grt_congestion.rpt"
 }
 

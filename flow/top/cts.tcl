@@ -2,6 +2,7 @@
 # the slow and the fast corner
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/floorplan_settings.tcl
 source $flow_dir/stage_settings.tcl
 source $flow_dir/setup.tcl
 
@@ -14,14 +15,78 @@ set_wire_rc -signal -layers {M6 M7}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Own root for the top's registers
+# Roots
 # The builder balanced the top's registers together with the tiles, whose
-# trees it counts behind their gates, and left 83 ps of skew among them and
-# 73 ps among the tiles. With a root of their own the registers get a tree of
-# their own, and the sixteen gates a trunk of their own.
-set top_sinks {}
-foreach iterm [[[$block findBTerm clk_dsp] getNet] getITerms] {
-  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend top_sinks [get_pins -of_objects [get_nets clk_dsp] -filter "full_name == [$iterm getName /]"]
+# trees it counts behind their gates, and left 83 ps of skew among the
+# registers and 73 ps among the tiles; a tree on the port net with roots of
+# their own as sinks made every root as late as the farthest gate. So the port
+# drives two roots beside it, one for the top's registers and one for the
+# sixteen gates, each gets a tree of its own, and the two are matched by hand.
+set port_box [[$block findBTerm clk_dsp] getBBox]
+set root_location [list 1.5 [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]]
+set register_pins {}
+set gate_pins {}
+foreach pin [get_pins -of_objects [get_nets clk_dsp]] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend gate_pins $pin
+  } else {
+    lappend register_pins $pin
   }
 }
+proc clock_root {pins location name} {
+  global block clock_root_buffer
+  set root [insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location $location \
+    -buffer_name ${name}_root -net_name $name]
+  set root [$block findInst [get_full_name $root]]
+  set_dont_touch [get_cells [$root getName]]
+  return $root
+}
+set register_root [clock_root $register_pins $root_location register_clock]
+set gate_root [clock_root $gate_pins $root_location gate_clock]
+set register_net [[$register_root findITerm Y] getNet]
+set gate_net [[$gate_root findITerm Y] getNet]
+
+clock_tree_synthesis -clk_nets [list [$register_net getName] [$gate_net getName] clk_ring] \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+
+# Matching
+# The tiles' registers take the gate trunk, the gate and the tile's own tree,
+# as its slow view gives it. The earlier side gets buffers behind its root, one
+# at a time, until the two means at the slow corner lie within the tolerance.
+read_constraints_after_tree
+estimate_parasitics -placement
+set slow_view $::env(TILE_VIEW_DIR)/mlse_tile_[lindex $timing_corners 0].lib
+set matched 0
+while {$matched < $clock_match_buffers} {
+  set step [match_clock_step matching $slow_view $clock_match_tolerance $clock_delay_buffer]
+  if {$step eq ""} {
+    break
+  }
+  estimate_parasitics -placement
+  incr matched
+}
+if {$matched == $clock_match_buffers} {
+  error "clock matching: still apart after $matched buffers"
+}
+
+# Repair with scan_en switching, as in the tile
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set area_before_hold [cell_area]
+repair_timing -hold -hold_margin $hold_margin
+puts [format "cts hold repair: %.2f um2 added to %.2f um2" [expr {[cell_area] - $area_before_hold}] $area_before_hold]
+detailed_placement
+check_placement
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+foreach corner $timing_corners {
+  report_clock_balance cts $corner $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
+}
+report_corner_timing cts $timing_corners
+save_stage cts

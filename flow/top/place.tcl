@@ -1,6 +1,7 @@
 # Top placement
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/floorplan_settings.tcl
 source $flow_dir/setup.tcl
 
 read_kit_liberty SS
@@ -21,6 +22,8 @@ if {$gaps ne ""} {
 # now and its shift paths get hold repair later.
 unset_case_analysis [get_ports scan_en]
 
+run_hook blocks_placed
+
 # Over the tiles only M6 and M7 are free, so the array's long nets are priced
 # as routed there.
 set_wire_rc -signal -layers {M6 M7}
@@ -28,7 +31,7 @@ set_wire_rc -signal -layers {M6 M7}
 # The placer's own repair buffered every long net of the array (22,000 cells,
 # half the top's area again) where repair_design alone meets the clock with a
 # third of them, so placement here only weights nets by timing.
-global_placement -timing_driven -keep_resize_below_overflow 0
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $top_placement_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
