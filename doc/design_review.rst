@@ -137,8 +137,13 @@ Second review
        answers only after its own reset has ended. The transfer register is
        loaded only when a request starts and holds through the handshake,
        so every capture is one whole set. ``in_ready`` waits for the fetch.
+       The four-state reset simulation of the netlist then showed that a
+       random ring side can still raise a request before its reset acts, so
+       the clk_dsp side also captures nothing while ``rst_ring_n``, through
+       its own synchronizer, is asserted.
      - Top test=reset_both from a random start state, test=reset_order in
-       each order and overlap, and test=reset_dsp in mid-handshake.
+       each order and overlap, and test=reset_dsp in mid-handshake. The
+       four-state reset simulation of RTL and netlists.
    * - 2
      - Update during a handshake. An update strobed while the previous
        handshake is still busy changes the shadow but starts no request, so

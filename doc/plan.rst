@@ -17,11 +17,11 @@ What is seen at the ports, and every numeric rule the testbenches check, is
 in the interface specification (``doc/interface.rst``). All parameters live
 in the package ``mlse_pkg``.
 
-.. |synth_tile_cells| replace:: *from the first synthesis run record*
-.. |synth_top_cells| replace:: *from the first synthesis run record*
-.. |synth_all_cells| replace:: *from the first synthesis run record*
-.. |synth_tile_flops| replace:: *from the first synthesis run record*
-.. |synth_top_flops| replace:: *from the first synthesis run record*
+.. |synth_tile_cells| replace:: 21,710
+.. |synth_top_cells| replace:: 33,609
+.. |synth_all_cells| replace:: 380,969
+.. |synth_tile_flops| replace:: 4,091
+.. |synth_top_flops| replace:: 6,093
 
 
 Windows and throughput
@@ -457,27 +457,35 @@ Tile
 The tile's outline follows from its cell area at 56% utilization and from
 the die's outline ratio. Tiles sit on a grid of 0.432 x 2.16 um, the least
 that keeps the sites and the routing tracks of every copy on the top's own
-grid. The figures below rest on the estimated cell area and are replaced by
-the first synthesis.
+grid. The plan started from an estimate of 3,600 um2 of cells. The figures
+below are those of the first synthesis and layout (runs ``synth-sizing`` and
+``layout-1``).
 
-.. list-table:: Tile outline (estimate)
+.. list-table:: Tile outline
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Estimate
+     - First synthesis and layout
    * - Cells
      - 27,000, of which about 4,000 flops
-   * - Cell area, flops counted at the size of their scan twin (0.36 um2)
-       and other cells at about 0.09 um2
+     - 21,710, of which 4,091 flops
+   * - Cell area, flops counted at the size of their scan twin
      - about 3,600 um2
+     - 3,361.8 um2
    * - Core area at 56% utilization
      - 6,430 um2
-   * - Core width, chosen so that the die comes out at 1.2 to 1
-     - 84.24 um
-   * - Outline, with a 1.08 um margin around the core, on the tile grid
+     - 6,003 um2, on the grid 6,028 um2
+   * - Outline, on the tile grid
      - 86.400 x 79.920 um
-   * - Core and utilization after rounding the height up
-     - 84.24 x 77.76 um (6,550 um2, 55.0%)
+     - 84.240 x 75.600 um (6,368.5 um2)
+   * - Utilization of the routed tile, cells and taps
+     -
+     - 58.8%
+
+Repair, hold buffers and the clock tree add about 5% to the synthesized
+cells (22,858 in the routed tile), so the routed tile sits 2.8 points above
+the 56% of the specification. The floorplan check allows 3 points.
 
 Inside the tile, data flows from west to east as it does at the top. The
 window-load port registers and the sample file sit at the west edge, the
@@ -490,31 +498,37 @@ Die
 Tiles stand in four rows of four. The channels are the widest multiples of
 the tile grid within the specification's 12 um, 11.664 um between columns
 and 10.8 um between rows. The west strip is 30.24 um wide and the east strip
-15.12 um, with 4.32 um above and below the array. The strips hold the top's
-own cells (about 2,000 um2 in the west strip and 900 um2 in the east strip,
-estimates) at under 20% density, which leaves room for the pins and for the
-buses that fan out into the array.
+15.12 um, with 4.32 um above and below the array. The top's own cells
+were estimated at 2,900 um2 and came to 6,370 um2 in the routed top, most of
+it the window buffer, so the west strip and the channels next to it are the
+densest part of the top. Its placement keeps a target density of 0.5 there,
+which left 20 tracks of global-route overflow and none over full capacity.
 
-.. list-table:: Die outline (estimate)
+.. list-table:: Die outline (first layout)
    :header-rows: 1
 
    * - Dimension
      - Sum
      - Figure
    * - Width
-     - 30.24 + 4 x 86.400 + 3 x 11.664 + 15.12
-     - 425.95 um
+     - 30.24 + 4 x 84.240 + 3 x 11.664 + 15.12
+     - 417.312 um
    * - Height
-     - 4.32 + 4 x 79.920 + 3 x 10.8 + 4.32
-     - 360.72 um
+     - 4.32 + 4 x 75.600 + 3 x 10.8 + 4.32
+     - 343.440 um
+   * - Area
+     -
+     - 143,322 um2
    * - Ratio
      -
-     - 1.18 to 1
+     - 1.215 to 1
 
 The horizontal channels between rows 0 and 1 and between rows 2 and 3 hold
 the pass-through flop rows. The vertical channels hold the tile clock gates
-and the repeaters of the row buses and decision returns. The real outline
-follows from the first synthesis and is fixed at RTL freeze.
+and the repeaters of the row buses and decision returns. The outline is fixed
+at RTL freeze. The collector did not stay in the east strip: fenced there, it
+missed timing by 518 ps, and left free it settles in the channel between rows
+1 and 2, where the four rows' returns meet (run ``place-top-fences``).
 
 Layers and pins
 ~~~~~~~~~~~~~~~
