@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["win_cfg[20]", "win_cfg[21]", "win_cfg[22]", "win_cfg[23]"]
+reason = "the loop shift is gain[3:0]; the specification ignores the upper four bits of the gain byte, which the top still sends whole"
