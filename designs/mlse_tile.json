@@ -46,7 +46,8 @@
       "+test=reset",
       "+test=corner",
       "+test=drift",
-      "+test=gated"
+      "+test=gated",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

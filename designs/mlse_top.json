@@ -68,7 +68,8 @@
       "+test=reset_both",
       "+test=idle_wake",
       "+test=backpressure",
-      "+test=drift"
+      "+test=drift",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,13 +8,16 @@ module mlse_tile_tb;
   localparam int BURST_CHUNKS = 2 * (WIN_LEN / 4);
   localparam int GROUP_DECISIONS = 20;
   localparam int GROUPS = (KEEP + GROUP_DECISIONS - 1) / GROUP_DECISIONS;
-  localparam int MAX_PAIRS = 64;
+  localparam int MAX_PAIRS = 512;
   localparam int MAX_WINDOWS = 2 * MAX_PAIRS;
   localparam int RESET_TICKS = 4;
   localparam int RESPONSE_TICKS = 2;
   localparam int AVAIL_LOW_TICKS = 4;
   localparam int BUSY_FALL_TICKS = 8;
   localparam int MAX_ERRORS = 12;
+  localparam int RANDOM_PAIRS = 480;
+  localparam int RESET_SWEEP_CYCLES = 4 * WIN_LEN + 40;
+  localparam int EDGE_VALUES [7] = '{-32, -31, -1, 0, 1, 30, 31};
 
   // ports
   logic clk_dsp;
@@ -176,6 +179,7 @@ module mlse_tile_tb;
 
   task automatic load_case(string name);
     logic [31:0] lengths [1];
+    logic [4*KEEP-1:0] modelled;
     string prefix;
     prefix = {"tests/cases/", name};
     lengths[0] = '0;
@@ -189,7 +193,247 @@ module mlse_tile_tb;
     $readmemh({prefix, ".cfg.hex"}, pair_configs, 0, num_pairs - 1);
     $readmemh({prefix, ".dec.hex"}, window_decisions, 0, 2 * num_pairs - 1);
     pairs_to_send = num_pairs;
+
+    // the bench's own model must agree with the case files before it checks random pairs
+    for (int window = 0; window < 2 * num_pairs; window++) begin
+      modelled = model_window(window_of_pair(window / 2, window % 2), pair_configs[window / 2]);
+      if (modelled !== window_decisions[window]) begin
+        fail($sformatf("case %s window %0d: the bench model gives %h, the case file %h", name, window, modelled,
+                       window_decisions[window]));
+      end
+    end
   endtask
+
+  // kind 0 spreads over the whole range, 1 takes the rails, 2 the values next to the rails and
+  // zero, and kind 3 and up lies within kind - 1 of the point at the given unit level
+  function automatic logic [5:0] random_axis(int kind, int level);
+    int value;
+    case (kind)
+      0: value = random_below(64) - 32;
+      1: value = random_chance(50) ? 31 : -32;
+      2: value = EDGE_VALUES[random_below(7)];
+      default: value = 8 * level + random_below(2 * kind - 1) - (kind - 1);
+    endcase
+    if (value > 31) begin
+      value = 31;
+    end else if (value < -32) begin
+      value = -32;
+    end
+    return 6'(value);
+  endfunction
+
+  // A tap of magnitude 28 to 40 with a loop shift of 0 to 2 keeps the survivors apart for longest,
+  // so that the end state and the tail symbols of a window often decide some of its kept symbols.
+  function automatic logic [23:0] random_parted_config();
+    int tap_i;
+    int tap_q;
+    do begin
+      tap_i = random_below(41);
+      tap_q = random_below(41);
+    end while (tap_i * tap_i + tap_q * tap_q < 28 * 28 || tap_i * tap_i + tap_q * tap_q > 40 * 40);
+    tap_i = random_chance(50) ? tap_i : -tap_i;
+    tap_q = random_chance(50) ? tap_q : -tap_q;
+    return {4'(random_below(16)), 4'(random_below(3)), 8'(tap_q), 8'(tap_i)};
+  endfunction
+
+  // Random pairs with settings of three kinds, checked against the model: taps that keep the
+  // survivors apart, taps over the whole range, and small taps.
+  task automatic load_random(int count);
+    int kind;
+    int level_i;
+    int level_q;
+    logic [12*WIN_LEN-1:0] samples [2];
+    num_pairs = count;
+    for (int pair = 0; pair < count; pair++) begin
+      if (random_chance(40)) begin
+        pair_configs[pair] = random_parted_config();
+      end else if (random_chance(60)) begin
+        pair_configs[pair] = 24'(random_word());
+      end else begin
+        pair_configs[pair] = {8'(random_below(256)), 8'(random_below(49) - 24), 8'(random_below(49) - 24)};
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        kind = random_below(8);
+        for (int j = 0; j < window_symbols; j++) begin
+          level_i = 2 * random_below(4) - 3;
+          level_q = 2 * random_below(4) - 3;
+          samples[slot][12*j +: 12] = {random_axis(kind, level_q), random_axis(kind, level_i)};
+        end
+      end
+      for (int chunk = 0; chunk < BURST_CHUNKS; chunk++) begin
+        chunk_words[pair * BURST_CHUNKS + chunk] = samples[chunk % 2][48*(chunk/2) +: 48];
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        window_decisions[2 * pair + slot] = model_window(samples[slot], pair_configs[pair]);
+      end
+    end
+    pairs_to_send = num_pairs;
+  endtask
+
+  // reference model of one window
+
+  // The model's loops run to this variable rather than to WIN_LEN, which keeps the simulator from
+  // unrolling them at every call and the build short.
+  int window_symbols = WIN_LEN;
+
+  localparam int QUARTER_SINE [65] = '{
+    0, 2, 3, 5, 6, 8, 9, 11, 12, 14, 16, 17, 19, 20, 22, 23, 24, 26, 27, 29, 30, 32, 33, 34, 36, 37, 38, 39,
+    41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56, 56, 57, 58, 59, 59, 60, 60, 61, 61, 62,
+    62, 62, 63, 63, 63, 64, 64, 64, 64, 64, 64
+  };
+
+  function automatic int model_sine(int angle);
+    int step;
+    step = angle % 64;
+    case ((angle / 64) % 4)
+      0: return QUARTER_SINE[step];
+      1: return QUARTER_SINE[64 - step];
+      2: return -QUARTER_SINE[step];
+      default: return -QUARTER_SINE[64 - step];
+    endcase
+  endfunction
+
+  // nearest level of one half-axis: returns outer, and the clipped distance
+  function automatic int model_slice(int z, bit negative, output int distance);
+    int value;
+    int level;
+    bit outer;
+    value = negative ? -z : z;
+    outer = value > 64;
+    level = outer ? 96 : 32;
+    distance = value > level ? value - level : level - value;
+    if (distance > 255) begin
+      distance = 255;
+    end
+    return int'(outer);
+  endfunction
+
+  function automatic bit model_less(int a, int b);
+    return ((a - b) & 4095) >= 2048;
+  endfunction
+
+  function automatic int model_best(int value [4]);
+    int low;
+    int high;
+    low = model_less(value[1], value[0]) ? 1 : 0;
+    high = model_less(value[3], value[2]) ? 3 : 2;
+    return model_less(value[high], value[low]) ? high : low;
+  endfunction
+
+  function automatic logic [4*KEEP-1:0] model_window(logic [12*WIN_LEN-1:0] samples, logic [23:0] settings);
+    int isi_i;
+    int isi_q;
+    int shift;
+    int metric [4];
+    int point [4];
+    int phase [4];
+    int lagged [4];
+    int next_metric [4];
+    int next_point [4];
+    int next_phase [4];
+    int next_lagged [4];
+    int branch_metric [4][4];
+    int branch_point [4][4];
+    int branch_phase [4][4];
+    int candidate [4];
+    logic [15:0] words [WIN_LEN];
+    logic [4*KEEP-1:0] kept;
+    int sample_i;
+    int sample_q;
+    int cosine;
+    int sine;
+    int y_i;
+    int y_q;
+    int a_i;
+    int a_q;
+    int z_i;
+    int z_q;
+    int distance_i;
+    int distance_q;
+    int outer_i;
+    int outer_q;
+    int level_i;
+    int level_q;
+    int error;
+    int winner;
+    int state;
+    logic [3:0] entry;
+
+    isi_i = int'(signed'(settings[7:0]));
+    isi_q = int'(signed'(settings[15:8]));
+    shift = int'(settings[19:16]);
+    for (int s = 0; s < 4; s++) begin
+      metric[s] = 0;
+      point[s] = 0;
+      phase[s] = 0;
+      lagged[s] = 0;
+    end
+
+    for (int j = 0; j < window_symbols; j++) begin
+      sample_i = int'(signed'(samples[12*j +: 6]));
+      sample_q = int'(signed'(samples[12*j + 6 +: 6]));
+
+      // branches
+      for (int s = 0; s < 4; s++) begin
+        sine = model_sine(lagged[s] / 4);
+        cosine = model_sine(lagged[s] / 4 + 64);
+        y_i = (sample_i * cosine + sample_q * sine + 32) >>> 6;
+        y_q = (sample_q * cosine - sample_i * sine + 32) >>> 6;
+        a_i = (s / 2 == 1 ? -1 : 1) * (point[s] / 2 == 1 ? 3 : 1);
+        a_q = (s % 2 == 1 ? -1 : 1) * (point[s] % 2 == 1 ? 3 : 1);
+        z_i = 4 * y_i - (isi_i * a_i - isi_q * a_q);
+        z_q = 4 * y_q - (isi_i * a_q + isi_q * a_i);
+        for (int t = 0; t < 4; t++) begin
+          outer_i = model_slice(z_i, t / 2 == 1, distance_i);
+          outer_q = model_slice(z_q, t % 2 == 1, distance_q);
+          level_i = (t / 2 == 1 ? -1 : 1) * (outer_i == 1 ? 3 : 1);
+          level_q = (t % 2 == 1 ? -1 : 1) * (outer_q == 1 ? 3 : 1);
+          error = z_q * level_i - z_i * level_q;
+          branch_metric[s][t] = distance_i + distance_q;
+          branch_point[s][t] = 2 * outer_i + outer_q;
+          branch_phase[s][t] = (phase[s] + ((error >>> shift) & 1023)) & 1023;
+        end
+      end
+
+      // add-compare-select
+      words[j] = '0;
+      for (int t = 0; t < 4; t++) begin
+        for (int s = 0; s < 4; s++) begin
+          candidate[s] = (metric[s] + branch_metric[s][t]) & 4095;
+        end
+        winner = model_best(candidate);
+        next_metric[t] = candidate[winner];
+        next_point[t] = branch_point[winner][t];
+        next_phase[t] = branch_phase[winner][t];
+        next_lagged[t] = phase[winner];
+        words[j][4*t +: 4] = {2'(winner), 2'(next_point[t])};
+      end
+      metric = next_metric;
+      point = next_point;
+      phase = next_phase;
+      lagged = next_lagged;
+    end
+
+    // traceback
+    kept = '0;
+    state = model_best(metric);
+    for (int j = window_symbols - 1; j >= 4; j--) begin
+      entry = words[j][4*state +: 4];
+      if (j < KEEP + 4) begin
+        kept[4*(j-4) +: 4] = {state[1], entry[1], state[0], entry[0]};
+      end
+      state = int'(entry[3:2]);
+    end
+    return kept;
+  endfunction
+
+  function automatic logic [12*WIN_LEN-1:0] window_of_pair(int pair, int slot);
+    logic [12*WIN_LEN-1:0] samples;
+    for (int chunk = 0; chunk < WIN_LEN / 4; chunk++) begin
+      samples[48*chunk +: 48] = chunk_words[pair * BURST_CHUNKS + 2 * chunk + slot];
+    end
+    return samples;
+  endfunction
 
   function automatic logic [79:0] expected_group(int window, int group);
     logic [GROUPS*80-1:0] padded;
@@ -626,6 +870,20 @@ module mlse_tile_tb;
     request_enable = 1'b1;
     windows_checked = 0;
     note("restart after rst_n with decisions waiting");
+
+    // At the minimum length, once at every cycle of a pair's life from its first chunk on. A reset
+    // of four cycles does not outlast the loop's pipeline, so the sweep stops a pair at every
+    // stage of it.
+    set_traffic(0, 0, 100, 0, 0, 1'b0);
+    for (int offset = 0; offset < RESET_SWEEP_CYCLES && !finished; offset++) begin
+      while (!(burst_active && burst_index == 1) && !finished) begin
+        @(negedge clk_dsp);
+      end
+      wait_cycles(offset);
+      apply_reset(RESET_TICKS);
+    end
+    windows_checked = 0;
+    note($sformatf("restart after %0d resets swept over a pair", RESET_SWEEP_CYCLES));
     run_all_pairs(300 * num_pairs + 1000);
   endtask
 
@@ -646,6 +904,21 @@ module mlse_tile_tb;
     gated_run = 1'b1;
     set_traffic(0, 60, 40, 20, 20, 1'b1);
     run_all_pairs(600 * num_pairs + 2000);
+  endtask
+
+  // Random pairs under changing traffic. Requests are sometimes held back so long that the next
+  // pair writes its bank before the waiting traceback reads the other one.
+  task automatic test_random();
+    int limit;
+    load_random(RANDOM_PAIRS);
+    limit = cycle + 400 * num_pairs;
+    while (pairs_sent < pairs_to_send && cycle < limit && !finished) begin
+      set_traffic(0, random_chance(50) ? 0 : 40, 50, 3, random_chance(25) ? 160 : 12, 1'b1);
+      request_enable = !random_chance(15);
+      wait_cycles(150 + random_below(400));
+      request_enable = 1'b1;
+    end
+    run_all_pairs(400 * num_pairs + 1000);
   endtask
 
   // run
@@ -720,7 +993,7 @@ module mlse_tile_tb;
         @(negedge clk_dsp);
         negedge_step();
       end
-      watchdog(40);
+      watchdog(test_name == "random" ? 400 : 40);
       begin
         wait (error_count >= MAX_ERRORS);
         finish_run();
@@ -735,6 +1008,7 @@ module mlse_tile_tb;
       "corner": test_corner();
       "drift": test_drift();
       "gated": test_gated();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -7,7 +7,7 @@ module mlse_top_tb;
   localparam int KEEP = WIN_LEN - 8;
   localparam int BEAT_SYMBOLS = 10;
   localparam int PAIR_SYMBOLS = 2 * KEEP;
-  localparam int MAX_BEATS = 1024;
+  localparam int MAX_BEATS = 2048;
   localparam int MAX_SYMBOLS = BEAT_SYMBOLS * MAX_BEATS;
   localparam int MAX_PAIRS = MAX_SYMBOLS / PAIR_SYMBOLS + 1;
   localparam int SCAN_BITS = NUM_TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
@@ -25,6 +25,9 @@ module mlse_top_tb;
   localparam int EDGE_MARGIN_PS = 25;
   localparam int SETTLE_RING_CYCLES = 16;
   localparam int MAX_ERRORS = 12;
+  localparam int RANDOM_BEATS = 2000;
+  localparam int EDGE_VALUES [7] = '{-32, -31, -1, 0, 1, 30, 31};
+  localparam int SPREAD_KINDS [6] = '{0, 3, 4, 5, 6, 7};
 
   // A pair is taken to be assigned within this many cycles after its last beat was accepted. Its
   // configuration is judged against every set the partition could hold during that time.
@@ -105,6 +108,8 @@ module mlse_top_tb;
   logic [127:0] stream_beats [MAX_BEATS];
   logic [39:0] expected_beats [NUM_SETS * MAX_BEATS];
   logic [23:0] set_words [NUM_SETS];
+  logic [11:0] stream_symbols [MAX_SYMBOLS];
+  logic [39:0] modelled_beats [NUM_SETS * MAX_BEATS];
 
   // input side
   int input_mode;
@@ -260,6 +265,288 @@ module mlse_top_tb;
       fail($sformatf("case %s: set %0d is %h, not the reset configuration", name, SET_DEFAULT,
                      set_words[SET_DEFAULT]));
     end
+
+    // the bench's own model must agree with the case files before it checks random streams
+    model_stream();
+    for (int set = 0; set < NUM_SETS; set++) begin
+      for (int beat = 0; beat < case_out_beats; beat++) begin
+        if (modelled_beats[set * MAX_BEATS + beat] !== expected_beats[set * MAX_BEATS + beat]) begin
+          fail($sformatf("case %s set %0d beat %0d: the bench model gives %h, the case file %h", name, set, beat,
+                         modelled_beats[set * MAX_BEATS + beat], expected_beats[set * MAX_BEATS + beat]));
+        end
+      end
+    end
+  endtask
+
+  // reference model of one window
+
+  // The model's loops run to this variable rather than to WIN_LEN, which keeps the simulator from
+  // unrolling them at every call and the build short.
+  int window_symbols = WIN_LEN;
+
+  localparam int QUARTER_SINE [65] = '{
+    0, 2, 3, 5, 6, 8, 9, 11, 12, 14, 16, 17, 19, 20, 22, 23, 24, 26, 27, 29, 30, 32, 33, 34, 36, 37, 38, 39,
+    41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56, 56, 57, 58, 59, 59, 60, 60, 61, 61, 62,
+    62, 62, 63, 63, 63, 64, 64, 64, 64, 64, 64
+  };
+
+  function automatic int model_sine(int angle);
+    int step;
+    step = angle % 64;
+    case ((angle / 64) % 4)
+      0: return QUARTER_SINE[step];
+      1: return QUARTER_SINE[64 - step];
+      2: return -QUARTER_SINE[step];
+      default: return -QUARTER_SINE[64 - step];
+    endcase
+  endfunction
+
+  // nearest level of one half-axis: returns outer, and the clipped distance
+  function automatic int model_slice(int z, bit negative, output int distance);
+    int value;
+    int level;
+    bit outer;
+    value = negative ? -z : z;
+    outer = value > 64;
+    level = outer ? 96 : 32;
+    distance = value > level ? value - level : level - value;
+    if (distance > 255) begin
+      distance = 255;
+    end
+    return int'(outer);
+  endfunction
+
+  function automatic bit model_less(int a, int b);
+    return ((a - b) & 4095) >= 2048;
+  endfunction
+
+  function automatic int model_best(int value [4]);
+    int low;
+    int high;
+    low = model_less(value[1], value[0]) ? 1 : 0;
+    high = model_less(value[3], value[2]) ? 3 : 2;
+    return model_less(value[high], value[low]) ? high : low;
+  endfunction
+
+  function automatic logic [4*KEEP-1:0] model_window(logic [12*WIN_LEN-1:0] samples, logic [23:0] settings);
+    int isi_i;
+    int isi_q;
+    int shift;
+    int metric [4];
+    int point [4];
+    int phase [4];
+    int lagged [4];
+    int next_metric [4];
+    int next_point [4];
+    int next_phase [4];
+    int next_lagged [4];
+    int branch_metric [4][4];
+    int branch_point [4][4];
+    int branch_phase [4][4];
+    int candidate [4];
+    logic [15:0] words [WIN_LEN];
+    logic [4*KEEP-1:0] kept;
+    int sample_i;
+    int sample_q;
+    int cosine;
+    int sine;
+    int y_i;
+    int y_q;
+    int a_i;
+    int a_q;
+    int z_i;
+    int z_q;
+    int distance_i;
+    int distance_q;
+    int outer_i;
+    int outer_q;
+    int level_i;
+    int level_q;
+    int error;
+    int winner;
+    int state;
+    logic [3:0] entry;
+
+    isi_i = int'(signed'(settings[7:0]));
+    isi_q = int'(signed'(settings[15:8]));
+    shift = int'(settings[19:16]);
+    for (int s = 0; s < 4; s++) begin
+      metric[s] = 0;
+      point[s] = 0;
+      phase[s] = 0;
+      lagged[s] = 0;
+    end
+
+    for (int j = 0; j < window_symbols; j++) begin
+      sample_i = int'(signed'(samples[12*j +: 6]));
+      sample_q = int'(signed'(samples[12*j + 6 +: 6]));
+
+      // branches
+      for (int s = 0; s < 4; s++) begin
+        sine = model_sine(lagged[s] / 4);
+        cosine = model_sine(lagged[s] / 4 + 64);
+        y_i = (sample_i * cosine + sample_q * sine + 32) >>> 6;
+        y_q = (sample_q * cosine - sample_i * sine + 32) >>> 6;
+        a_i = (s / 2 == 1 ? -1 : 1) * (point[s] / 2 == 1 ? 3 : 1);
+        a_q = (s % 2 == 1 ? -1 : 1) * (point[s] % 2 == 1 ? 3 : 1);
+        z_i = 4 * y_i - (isi_i * a_i - isi_q * a_q);
+        z_q = 4 * y_q - (isi_i * a_q + isi_q * a_i);
+        for (int t = 0; t < 4; t++) begin
+          outer_i = model_slice(z_i, t / 2 == 1, distance_i);
+          outer_q = model_slice(z_q, t % 2 == 1, distance_q);
+          level_i = (t / 2 == 1 ? -1 : 1) * (outer_i == 1 ? 3 : 1);
+          level_q = (t % 2 == 1 ? -1 : 1) * (outer_q == 1 ? 3 : 1);
+          error = z_q * level_i - z_i * level_q;
+          branch_metric[s][t] = distance_i + distance_q;
+          branch_point[s][t] = 2 * outer_i + outer_q;
+          branch_phase[s][t] = (phase[s] + ((error >>> shift) & 1023)) & 1023;
+        end
+      end
+
+      // add-compare-select
+      words[j] = '0;
+      for (int t = 0; t < 4; t++) begin
+        for (int s = 0; s < 4; s++) begin
+          candidate[s] = (metric[s] + branch_metric[s][t]) & 4095;
+        end
+        winner = model_best(candidate);
+        next_metric[t] = candidate[winner];
+        next_point[t] = branch_point[winner][t];
+        next_phase[t] = branch_phase[winner][t];
+        next_lagged[t] = phase[winner];
+        words[j][4*t +: 4] = {2'(winner), 2'(next_point[t])};
+      end
+      metric = next_metric;
+      point = next_point;
+      phase = next_phase;
+      lagged = next_lagged;
+    end
+
+    // traceback
+    kept = '0;
+    state = model_best(metric);
+    for (int j = window_symbols - 1; j >= 4; j--) begin
+      entry = words[j][4*state +: 4];
+      if (j < KEEP + 4) begin
+        kept[4*(j-4) +: 4] = {state[1], entry[1], state[0], entry[0]};
+      end
+      state = int'(entry[3:2]);
+    end
+    return kept;
+  endfunction
+
+  // coarse stage of one sample, saturated to 6 bits per axis
+  function automatic logic [11:0] model_coarse(logic [11:0] sample, int angle);
+    int sample_i;
+    int sample_q;
+    int cosine;
+    int sine;
+    int y_i;
+    int y_q;
+    sample_i = int'(signed'(sample[5:0]));
+    sample_q = int'(signed'(sample[11:6]));
+    sine = model_sine(angle);
+    cosine = model_sine(angle + 64);
+    y_i = (sample_i * cosine + sample_q * sine + 32) >>> 6;
+    y_q = (sample_q * cosine - sample_i * sine + 32) >>> 6;
+    y_i = y_i > 31 ? 31 : (y_i < -32 ? -32 : y_i);
+    y_q = y_q > 31 ? 31 : (y_q < -32 ? -32 : y_q);
+    return {6'(y_q), 6'(y_i)};
+  endfunction
+
+  // Expected output beats of every set for the loaded stream. The windows of stream symbols
+  // below zero take zero samples.
+  function automatic void model_stream();
+    logic [11:0] sample;
+    logic [12*WIN_LEN-1:0] samples;
+    logic [4*KEEP-1:0] kept;
+    int symbol;
+    int windows;
+    int set;
+    int window;
+    for (int beat = 0; beat < case_beats; beat++) begin
+      for (int index = 0; index < BEAT_SYMBOLS; index++) begin
+        sample = {stream_beats[beat][60 + 6*index +: 6], stream_beats[beat][6*index +: 6]};
+        stream_symbols[BEAT_SYMBOLS * beat + index] = model_coarse(sample, int'(stream_beats[beat][127:120]));
+      end
+    end
+    windows = 2 * complete_pairs(BEAT_SYMBOLS * case_beats);
+    for (int run = 0; run < NUM_SETS * windows; run++) begin
+      set = run / windows;
+      window = run % windows;
+      for (int j = 0; j < window_symbols; j++) begin
+        symbol = KEEP * window - 4 + j;
+        samples[12*j +: 12] = symbol < 0 ? 12'd0 : stream_symbols[symbol];
+      end
+      kept = model_window(samples, set_words[set]);
+      for (int index = 0; index < KEEP; index++) begin
+        symbol = KEEP * window + index;
+        modelled_beats[set * MAX_BEATS + symbol / BEAT_SYMBOLS][4 * (symbol % BEAT_SYMBOLS) +: 4] = kept[4*index +: 4];
+      end
+    end
+  endfunction
+
+  // kind 0 spreads over the whole range, 1 takes the rails, 2 the values next to the rails and
+  // zero, and kind 3 and up lies within kind - 1 of the point at the given unit level
+  function automatic logic [5:0] random_axis(int kind, int level);
+    int value;
+    case (kind)
+      0: value = random_below(64) - 32;
+      1: value = random_chance(50) ? 31 : -32;
+      2: value = EDGE_VALUES[random_below(7)];
+      default: value = 8 * level + random_below(2 * kind - 1) - (kind - 1);
+    endcase
+    if (value > 31) begin
+      value = 31;
+    end else if (value < -32) begin
+      value = -32;
+    end
+    return 6'(value);
+  endfunction
+
+  // A tap of magnitude 28 to 40 with a loop shift of 0 to 2 keeps the survivors apart for longest,
+  // so that the end state and the tail symbols of a window often decide some of its kept symbols.
+  function automatic logic [23:0] random_parted_config();
+    int tap_i;
+    int tap_q;
+    do begin
+      tap_i = random_below(41);
+      tap_q = random_below(41);
+    end while (tap_i * tap_i + tap_q * tap_q < 28 * 28 || tap_i * tap_i + tap_q * tap_q > 40 * 40);
+    tap_i = random_chance(50) ? tap_i : -tap_i;
+    tap_q = random_chance(50) ? tap_q : -tap_q;
+    return {4'(random_below(16)), 4'(random_below(3)), 8'(tap_q), 8'(tap_i)};
+  endfunction
+
+  // A random stream with two random sets besides the reset one, and its expected beats from the
+  // model. Nearly every pair of it tells the three sets apart.
+  task automatic load_random_case();
+    int kind;
+    logic [7:0] phase;
+    logic [59:0] beat_i;
+    logic [59:0] beat_q;
+    case_beats = RANDOM_BEATS;
+    for (int beat = 0; beat < case_beats; beat++) begin
+      // the rails and the edge values part the survivors less often, so they take one beat in five
+      kind = random_chance(20) ? random_below(3) : SPREAD_KINDS[random_below(6)];
+      phase = random_chance(50) ? random_byte() : 8'(64 * random_below(4));
+      for (int index = 0; index < BEAT_SYMBOLS; index++) begin
+        beat_i[6*index +: 6] = random_axis(kind, 2 * random_below(4) - 3);
+        beat_q[6*index +: 6] = random_axis(kind, 2 * random_below(4) - 3);
+      end
+      stream_beats[beat] = {phase, beat_q, beat_i};
+    end
+    for (int set = 0; set < SET_DEFAULT; set++) begin
+      set_words[set] = random_parted_config();
+    end
+    set_words[SET_DEFAULT] = CFG_DEFAULT;
+    case_out_beats = complete_pairs(BEAT_SYMBOLS * case_beats) * PAIR_SYMBOLS / BEAT_SYMBOLS;
+    model_stream();
+    for (int index = 0; index < NUM_SETS * MAX_BEATS; index++) begin
+      expected_beats[index] = modelled_beats[index];
+    end
+    note($sformatf("random stream of %0d beats, sets %h and %h", case_beats, set_words[SET_FIRST],
+                   set_words[SET_SECOND]));
   endtask
 
   function automatic int complete_pairs(int symbols);
@@ -1220,6 +1507,44 @@ module mlse_top_tb;
     drain_stream(8 * stream_length + 2000);
   endtask
 
+  // A random stream, first under settings that change as fast as the ring allows, so that the
+  // tiles often hold pairs of both sets at once, then after a ring reset alone, which must leave
+  // the clk_dsp settings as they were.
+  task automatic test_random();
+    int target;
+    load_random_case();
+    stream_length = case_beats;
+    input_mode = INPUT_FULL;
+    output_mode = OUTPUT_RANDOM;
+    output_percent = 90;
+    power_up(SET_FIRST);
+    target = SET_FIRST;
+
+    allowed_mask = (1 << SET_FIRST) | (1 << SET_SECOND);
+    while (beats_accepted < stream_length - 200 && !finished) begin
+      target = other_set(target);
+      push_set(target);
+      wait_ring_idle();
+    end
+    wait_ring_cycles(SETTLE_RING_CYCLES);
+    allowed_mask = 1 << target;
+    note($sformatf("%0d switches between the two sets before the ring reset", switch_count));
+
+    // Stalls at the output can hold a pair back from its tile for longer than the assignment
+    // window, so the stream pauses until every pair is out before the next update.
+    pulse_ring_reset();
+    wait (rst_ring_n === 1'b1);
+    wait_pairs(pairs_checked + 8, 3000, "traffic after rst_ring_n");
+    input_mode = INPUT_IDLE;
+    wait_outputs_caught_up(4000);
+    input_mode = INPUT_FULL;
+    update_config(other_set(target));
+    drain_stream(4 * stream_length + 2000);
+    if (switch_count < 4) begin
+      fail($sformatf("only %0d switches between configuration sets", switch_count));
+    end
+  endtask
+
   // run
 
   task automatic watchdog(int limit_us);
@@ -1355,6 +1680,7 @@ module mlse_top_tb;
       "idle_wake": test_idle_wake();
       "backpressure": test_backpressure();
       "drift": test_drift();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
