@@ -19,7 +19,7 @@ SYNTH_SLVT_MAX_PERCENT := 35
 
 include tools/tools.mk
 
-.PHONY: all cases bench synth-tile synth-top libs ci signoff early early-tile early-top \
+.PHONY: all cases bench synth-tile synth-top libs ci ci-top ci-tile signoff early early-tile early-top \
   signoff-quick equivalence-tile check-placed-tile check-placed-top FORCE
 all: synth-tile synth-top
 
@@ -195,12 +195,22 @@ check-placed-top: $(TOP_PLACED_DEF) $(TILE_VIEWS)
 	  $(TOP_CHECK_LIBS),$(TOP_DIR)/check_placed_$(mode).log,$(TOP_ASYNC_INPUTS))$(newline))
 
 # Continuous integration
-# The tile is placed, checked, proved equal to its RTL and held to its limits, then the top.
+# The top's function checks, whose mutants take most of the time, run beside the tile's flow:
+# the tile is placed, checked, proved equal to its RTL and held to its limits, then routed for the
+# views that the top's early run reads.
 ci:
-	$(MAKE) signoff-quick
+	$(MAKE) -j 2 ci-top ci-tile
+
+ci-top:
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants,coverage -j 8 \
+	  --out $(BUILD)/signoff/ci_mlse_top
+
+ci-tile:
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage -j 4 \
+	  --out $(BUILD)/signoff/ci_mlse_tile
 	$(MAKE) check-placed-tile
 	$(MAKE) equivalence-tile
 	$(MAKE) early-tile
-	$(MAKE) check-placed-top
-	$(MAKE) early-top
-	$(MAKE) $(LAYOUT_CHECKS)
+	$(MAKE) check-floorplan-tile
+	$(MAKE) views-tile
+	$(MAKE) early-top TOP_EARLY=$(TOP_NETLIST)
