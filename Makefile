@@ -19,7 +19,7 @@ SYNTH_SLVT_MAX_PERCENT := 35
 
 include tools/tools.mk
 
-.PHONY: all cases bench synth-tile synth-top libs ci ci-top ci-tile signoff early early-tile early-top \
+.PHONY: all cases bench synth-tile synth-top libs ci ci-top ci-tile ir-split signoff early early-tile early-top \
   signoff-quick equivalence-tile check-placed-tile check-placed-top FORCE
 all: synth-tile synth-top
 
@@ -95,7 +95,11 @@ synth-top: $(TOP_NETLIST)
 -include flow/layout.mk
 -include scripts/checks.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
-  clock-levels
+  clock-levels ir-split
+
+# Static IR drop of both levels together, from the two sign-off runs
+ir-split:
+	python3 scripts/check_ir_split.py $(BUILD)/signoff/mlse_tile/report.json $(BUILD)/signoff/mlse_top/report.json
 
 # Benches in our own simulator
 # Each run of designs/LEVEL.json passes when the simulator ends cleanly and the last line is
