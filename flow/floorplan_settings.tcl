@@ -4,6 +4,10 @@
 set tile_utilization 0.56
 set die_aspect 1.2
 
+# Every port but the clocks gets a buffer beside its pin, and the tile's core
+# is sized with them.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+
 # Tiles sit on a 0.432 x 2.16 um grid, the least that keeps the sites, the M3
 # and M5 tracks and the M4 pin tracks of every copy on the top's own grid.
 set tile_grid_x 0.432
@@ -14,11 +18,14 @@ set channel_x 11.664
 set channel_y 10.8
 
 # The west strip holds the input stage, window buffer, scheduler and ring,
-# about 4,000 um2 at 40% over the die height. The east strip holds the output
-# registers and the last repeaters of the decision returns, and the margins
-# north and south hold the repeaters of the pass-through ports.
-set west_strip 30.24
-set east_strip 15.12
+# about 3,800 um2 over 290 um of the die height. The window buffer's write
+# data and read trees run the strip's height, and at 30 um its middle ran out
+# of vertical tracks on M3, M5 and M7. The east strip held only the port
+# buffers, so 8.64 um of it went to the west strip, which keeps the tiles'
+# outline. The margins north and south hold the repeaters of the pass-through
+# ports.
+set west_strip 38.88
+set east_strip 6.48
 set top_margin_y 4.32
 
 # tile core margin and the halo around each tile at the top
@@ -29,10 +36,9 @@ set tile_halo 1.08
 set pass_stages {1 u_pass_stage1.* 2 u_pass_stage2.*}
 
 # placement density
-# The west strip holds its 4,000 um2 at 40% of the die height, but the default
-# target of 0.7 packed its middle, where the input beat and the row buses
-# meet, to 75%, and a target of 0.5 still left its ends empty; both overflowed
-# at global routing. A target just above 40% spreads it over the whole height.
+# The default target of 0.7 packed the middle of the west strip, where the
+# input beat and the row buses meet, to 75%, and it overflowed at global
+# routing. A target of 0.5 spreads the strip over the whole height.
 set tile_placement_density 0.62
 set top_placement_density 0.5
 

@@ -54,6 +54,18 @@ proc read_timing_corners {corners {extra_views {}}} {
   }
 }
 
+# Port buffers
+# Each port but the clocks gets one beside its pin, which the later repairs
+# keep. The scan ports have theirs only once the chains reach them, so this
+# runs after stitching, with scan_en switching.
+proc buffer_all_ports {stage} {
+  global port_buffer_cell
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+  puts "$stage port buffers: [expr {[llength [$block getInsts]] - $before}] on [llength [get_ports *]] ports"
+}
+
 # Port budgets follow the built tree, so the constraints are read again behind it.
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
@@ -61,8 +73,7 @@ proc read_constraints_after_tree {} {
 }
 
 proc set_clock_wire_rc {layer} {
-  global platform_dir
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  run_hook extraction_rules
   set_wire_rc -clock -layer $layer
 }
 
@@ -237,6 +248,10 @@ proc clock_pin_arrival {pin clock corner} {
 # Mean of a block's least and most clock tree delays, at a given input slew,
 # from its timing view
 proc block_tree_delay {liberty slew} {
+  global block_tree_delays
+  if {[info exists block_tree_delays] && [dict exists $block_tree_delays $liberty $slew]} {
+    return [dict get $block_tree_delays $liberty $slew]
+  }
   set file [open $liberty]
   set text [read $file]
   close $file
@@ -263,50 +278,133 @@ proc block_tree_delay {liberty slew} {
     }
     lappend delays $delay
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  dict set block_tree_delays $liberty $slew [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  return [dict get $block_tree_delays $liberty $slew]
 }
 
-# Mean arrival at the top's own clk_dsp registers against that at each tile's
-# registers, which is the arrival at its clock pin plus its own tree
+# Top registers on the paths to and from each tile's pins, as a dict of tile
+# to their clock pins. These are the registers that the tiles are matched to.
+proc tile_port_registers {} {
+  global tile_port_registers
+  if {[info exists tile_port_registers]} {
+    return $tile_port_registers
+  }
+  set tile_port_registers {}
+  set register_pins {}
+  foreach pin [all_registers -clock_pins -rise_clock clk_dsp] {
+    dict set register_pins [get_full_name $pin] 1
+  }
+  foreach tile [get_cells u_tile_r*_c*] {
+    set tile_name [get_full_name $tile]
+    set clock_pins {}
+    foreach pin [get_pins $tile_name/*] {
+      if {[get_full_name $pin] eq "$tile_name/clk_dsp"} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set ends [get_fanin -to $pin -startpoints_only]
+      } else {
+        set ends [get_fanout -from $pin -endpoints_only]
+      }
+      foreach end $ends {
+        set name [get_full_name $end]
+        if {[dict exists $register_pins $name] && ![string match u_tile_r*_c*/* $name]} {
+          lappend clock_pins $name
+        }
+      }
+    }
+    dict set tile_port_registers $tile_name [lsort -unique $clock_pins]
+  }
+  return $tile_port_registers
+}
+
+# Arrival at a tile's registers: at its clock pin, plus its own tree
+proc tile_register_arrival {tile corner liberty} {
+  return [expr {[clock_pin_arrival [get_pins $tile/clk_dsp] clk_dsp $corner] + [block_tree_delay $liberty 20.0]}]
+}
+
+# Least and most of a tile's register arrival less that of the top registers
+# on its port paths. A pair's skew is this difference, with the sign of the
+# path's direction.
+proc tile_pair_range {tile corner liberty} {
+  set tile_arrival [tile_register_arrival $tile $corner $liberty]
+  set differences {}
+  foreach pin [dict get [tile_port_registers] $tile] {
+    lappend differences [expr {$tile_arrival - [clock_pin_arrival [get_pins $pin] clk_dsp $corner]}]
+  }
+  return [list [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+}
+
+# Largest port-pair skew of all tiles at one corner
+proc report_port_pairs {stage corner liberty} {
+  set worst 0.0
+  set worst_tile ""
+  foreach tile [dict keys [tile_port_registers]] {
+    lassign [tile_pair_range $tile $corner $liberty] low high
+    if {max(abs($low), abs($high)) > $worst} {
+      set worst [expr {max(abs($low), abs($high))}]
+      set worst_tile $tile
+    }
+  }
+  puts [format "clock pairs %s %s: worst port pair %.1f ps apart, at %s" $stage $corner $worst $worst_tile]
+}
+
+# Mean arrival at the top registers on the tiles' port paths against that at
+# the tiles' registers, which is the arrival at each tile's clock pin plus its
+# own tree
 proc report_clock_balance {stage corner liberty} {
-  set registers [dict values [dict get [::clock_arrival::sinks clk_dsp] $corner]]
+  set registers {}
+  foreach pin [lsort -unique [concat {*}[dict values [tile_port_registers]]]] {
+    lappend registers [clock_pin_arrival [get_pins $pin] clk_dsp $corner]
+  }
   set top [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
   set top_low [tcl::mathfunc::min {*}$registers]
   set top_high [tcl::mathfunc::max {*}$registers]
   set tiles {}
-  foreach pin [get_pins u_tile_r*_c*/clk_dsp] {
-    set arrival [expr {[clock_pin_arrival $pin clk_dsp $corner] + [block_tree_delay $liberty 20.0]}]
-    lappend tiles $arrival
+  foreach tile [dict keys [tile_port_registers]] {
+    lappend tiles [tile_register_arrival $tile $corner $liberty]
   }
   set low [tcl::mathfunc::min {*}$tiles]
   set high [tcl::mathfunc::max {*}$tiles]
   set mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
-  puts [format "clock balance %s %s: top registers %.1f ps (%.1f to %.1f), tile registers %.1f ps (%.1f to %.1f), tiles later by %.1f ps" \
+  puts [format "clock balance %s %s: port registers %.1f ps (%.1f to %.1f), tile registers %.1f ps (%.1f to %.1f), tiles later by %.1f ps" \
     $stage $corner $top $top_low $top_high $mean $low $high [expr {$mean - $top}]]
   return [expr {$mean - $top}]
 }
 
 # Tool hooks
 # The file named by PNR_HOOKS may define hook_NAME for a step that needs a
-# command of the tool's own.
+# command of the tool's own, or that returns options of the tool's own for a
+# command here.
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
-proc run_hook {name} {
+proc run_hook {name args} {
   if {[info commands hook_$name] ne ""} {
     puts "hook $name"
-    hook_$name
+    hook_$name {*}$args
   }
+}
+proc hook_options {name} {
+  if {[info commands hook_$name] ne ""} {
+    return [hook_$name]
+  }
+  return {}
 }
 
 # One step of the matching between the top's registers and the tiles: a
 # buffer behind a root on the earlier side, or one taken out of the later
-# side. Returns the instance added or removed, or nothing where the means at
-# the slow corner already lie within the tolerance.
-proc match_clock_step {stage view tolerance buffer_cell} {
-  global timing_corners
+# side. The top's tree is mostly wire and the tiles' mostly cells, so the gap
+# between the means moves from one corner to the other (by 10 to 15 ps from SS
+# to FF), and the step aims at its mean over the corners. Returns the
+# instance added or removed, or nothing where that lies within the tolerance.
+proc match_clock_step {stage views tolerance buffer_cell} {
   set block [ord::get_db_block]
-  set gap [report_clock_balance $stage [lindex $timing_corners 0] $view]
+  set gaps {}
+  dict for {corner view} $views {
+    lappend gaps [report_clock_balance $stage $corner $view]
+  }
+  set gap [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
   if {abs($gap) <= $tolerance} {
     return ""
   }
@@ -318,22 +416,8 @@ proc match_clock_step {stage view tolerance buffer_cell} {
   foreach inst [$block getInsts] {
     if {[string match clock_match* [$inst getName]] &&
         [string match ${later}_root* [[[[[$inst findITerm A] getNet] getFirstOutput] getInst] getName]]} {
-      # The repair's own removal refuses buffers of a clock tree, so the
-      # loads move to the buffer's input net by hand.
       set changed [$inst getName]
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      if {[$input getWire] ne "NULL"} {
-        odb::dbWire_destroy [$input getWire]
-      }
+      remove_clock_buffer $inst
       puts "$stage clock matching: $changed taken out"
       break
     }
@@ -355,6 +439,63 @@ proc match_clock_step {stage view tolerance buffer_cell} {
   }
   set_dont_touch [get_cells [matching_cells]]
   return $changed
+}
+
+# The repair's own removal refuses buffers of a clock tree, so the loads move
+# to the buffer's input net by hand.
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+# Gate trunk buffers in the middle of their loads
+# The tree builder put each last buffer of the gate trunk where the channels
+# cross, beside two of its four gates, so those two tiles came 16 ps before
+# the other two. Each buffer below the root moves to the middle of what it
+# drives, from the leaves up. Where that middle lies in a channel of
+# pass-through flops, the buffer joins their region, or the legalizer would
+# move it out again.
+proc center_clock_tree {driver} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    center_clock_tree $inst
+    set xs {}
+    set ys {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set box [[$load getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set master [$inst getMaster]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          $region addInst $inst
+        }
+      }
+    }
+  }
 }
 
 # Roots and matching buffers of the top's clock trees

@@ -17,7 +17,12 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
 
-# Matching of the top's registers to the tiles' registers, at the slow corner
+# The top's pass-through flops hang on leaves that span their channels, and
+# one reached 58 ps at TT against the limit of 60. The limit at the register
+# pins is given at the slow corner, about 15% slower than TT.
+set clock_max_sink_slew 60
+
+# Matching of the top registers on the tiles' port paths to the tiles' registers
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_match_tolerance 8
 set clock_match_buffers 16
@@ -27,6 +32,10 @@ set clock_match_buffers 16
 # the levels read hold a little worse than the estimates here.
 set hold_margin 5
 set setup_margin 0
+
+# Sign-off read the top's hold at FF 4 ps below the flow's, on the paths from
+# pt_in to the first pass-through stage, so the top keeps more in hand.
+set top_hold_margin 10
 
 # routing
 set route_layer_adjustment 0.25

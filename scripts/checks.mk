@@ -69,8 +69,8 @@ CELL_MIX := python3 scripts/check_cell_mix.py
 CELL_MIX_LEF_DIR ?= $(PLATFORM_DIR)/lef
 CELL_MIX_HOLD_PATTERN ?= hold*
 HOLD_AREA_MAX_PERCENT ?= 8
-CELL_MIX_TILE ?= $(BUILD)/mlse_tile/synth.v
-CELL_MIX_TOP ?= $(BUILD)/mlse_top/synth.v
+CELL_MIX_TILE ?= $(BUILD)/mlse_tile/final.def
+CELL_MIX_TOP ?= $(BUILD)/mlse_top/final.def
 CELL_MIX_OPTIONS = --lef-dir $(CELL_MIX_LEF_DIR) --hold-pattern '$(CELL_MIX_HOLD_PATTERN)' \
   --slvt-max $(SYNTH_SLVT_MAX_PERCENT) --hold-max $(HOLD_AREA_MAX_PERCENT)
 

@@ -11,8 +11,7 @@ set_kit_rules
 set_clock_wire_rc $clock_wire_layer
 
 # Tree from the clock pin
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[hook_options tile_clock_tree]
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 
 # Repair with the port budgets at the tree's mean arrival, and with scan_en

@@ -11,7 +11,8 @@ link_design mlse_tile
 read_sdc $::env(SDC)
 set_kit_rules
 
-# Cell area, with each flop counted at its scan twin's size
+# Cell area, with each flop counted at its scan twin's size and a buffer for
+# each port but the clock
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,6 +23,9 @@ foreach inst [$block getInsts] {
   set sized [$db findMaster $name]
   set cell_area [expr {$cell_area + double([$sized getWidth]) * [$sized getHeight] / $dbu / $dbu}]
 }
+set port_buffer [$db findMaster $port_buffer_cell]
+set buffered_ports [expr {[llength [get_ports *]] - [llength [get_ports clk_dsp]]}]
+set cell_area [expr {$cell_area + $buffered_ports * double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
 set core_area [expr {$cell_area / $tile_utilization}]
 
 # Outline

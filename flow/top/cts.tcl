@@ -50,19 +50,27 @@ set register_net [[$register_root findITerm Y] getNet]
 set gate_net [[$gate_root findITerm Y] getNet]
 
 clock_tree_synthesis -clk_nets [list [$register_net getName] [$gate_net getName] clk_ring] \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[hook_options top_clock_tree]
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+
+# Gate trunk, each buffer in the middle of its loads
+center_clock_tree $gate_root
+detailed_placement
 
 # Matching
 # The tiles' registers take the gate trunk, the gate and the tile's own tree,
-# as its slow view gives it. The earlier side gets buffers behind its root, one
-# at a time, until the two means at the slow corner lie within the tolerance.
+# as its views give it. The earlier of the tiles and the top registers on
+# their port paths gets buffers behind its root, one at a time, until the two
+# means lie within the tolerance.
 read_constraints_after_tree
 estimate_parasitics -placement
-set slow_view $::env(TILE_VIEW_DIR)/mlse_tile_[lindex $timing_corners 0].lib
+set views {}
+foreach corner $timing_corners {
+  dict set views $corner $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
+}
 set matched 0
 while {$matched < $clock_match_buffers} {
-  set step [match_clock_step matching $slow_view $clock_match_tolerance $clock_delay_buffer]
+  set step [match_clock_step matching $views $clock_match_tolerance $clock_delay_buffer]
   if {$step eq ""} {
     break
   }
@@ -78,7 +86,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set area_before_hold [cell_area]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $top_hold_margin
 puts [format "cts hold repair: %.2f um2 added to %.2f um2" [expr {[cell_area] - $area_before_hold}] $area_before_hold]
 detailed_placement
 check_placement

@@ -19,4 +19,5 @@ report_corner_timing final $timing_corners
 report_layout_figures final $tap_cell $filler_cells
 foreach corner $timing_corners {
   report_clock_balance final $corner $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
+  report_port_pairs final $corner $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
 }

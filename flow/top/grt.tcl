@@ -23,7 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set area_before_hold [cell_area]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $top_hold_margin
 puts [format "grt hold repair: %.2f um2 added to %.2f um2" [expr {[cell_area] - $area_before_hold}] $area_before_hold]
 detailed_placement
 check_placement

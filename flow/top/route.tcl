@@ -17,21 +17,26 @@ detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer
 check_routed_antennas route
 
 # Matching on extracted wires
-# The estimates put the top's registers some 8 ps earlier against the tiles
-# than extraction does, so the match of the tree is checked once more here and
-# mended by one buffer, whose nets are then routed again.
-set slow_view $::env(TILE_VIEW_DIR)/mlse_tile_[lindex $timing_corners 0].lib
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-if {[match_clock_step route $slow_view $clock_match_tolerance $clock_delay_buffer] ne ""} {
+# The estimates put the top's registers 8 to 30 ps earlier against the tiles
+# than extraction does, so the match of the tree is checked again here and
+# mended one buffer at a time, whose nets are then routed again.
+set views {}
+foreach corner $timing_corners {
+  dict set views $corner $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
+}
+extract_corner_parasitics route $timing_corners $timing_corners
+set matched 0
+while {[match_clock_step route $views $clock_match_tolerance $clock_delay_buffer] ne ""} {
+  if {[incr matched] > $clock_match_buffers} {
+    error "clock matching: still apart after $matched buffers"
+  }
   detailed_placement
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer $top_top_layer
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  report_clock_balance route [lindex $timing_corners 0] $slow_view
+  extract_corner_parasitics route $timing_corners $timing_corners
 }
 
-repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+run_hook routed_repair $top_hold_margin $setup_margin
 check_routed_antennas route
 
 set_case_analysis 0 [get_ports scan_en]

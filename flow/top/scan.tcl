@@ -1,6 +1,7 @@
 # Top scan chains and the tile chains on the top's ports
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/floorplan_settings.tcl
 source $flow_dir/stage_settings.tcl
 source $flow_dir/setup.tcl
 
@@ -24,9 +25,13 @@ set scan_domains [list clk_dsp [expr {$top_chains - 1}] clk_ring 1]
 set scan_chain_file $::env(STAGE_DIR)/scan_chains.txt
 source $flow_dir/scan_stitch.tcl
 
-# Scan enable switches in the flow, as in placement. Over the tiles only M6
-# and M7 are free, so long nets are priced as routed there.
+# Port buffers, now that the chains reach the scan ports. Scan enable switches
+# in the flow, as in placement, so it gets one too.
 unset_case_analysis [get_ports scan_en]
+buffer_all_ports scan
+
+# Over the tiles only M6 and M7 are free, so long nets are priced as routed
+# there.
 set_wire_rc -signal -layers {M6 M7}
 estimate_parasitics -placement
 repair_design
