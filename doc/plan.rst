@@ -459,7 +459,7 @@ the die's outline ratio. Tiles sit on a grid of 0.432 x 2.16 um, the least
 that keeps the sites and the routing tracks of every copy on the top's own
 grid. The plan started from an estimate of 3,600 um2 of cells. The figures
 below are those of the first synthesis and layout (runs ``synth-sizing`` and
-``layout-1``).
+``layout-2``).
 
 .. list-table:: Tile outline
    :header-rows: 1
@@ -470,21 +470,22 @@ below are those of the first synthesis and layout (runs ``synth-sizing`` and
    * - Cells
      - 27,000, of which about 4,000 flops
      - 21,710, of which 4,091 flops
-   * - Cell area, flops counted at the size of their scan twin
+   * - Cell area, flops counted at the size of their scan twin, and one
+       buffer a port
      - about 3,600 um2
-     - 3,361.8 um2
+     - 3,376.3 um2
    * - Core area at 56% utilization
      - 6,430 um2
-     - 6,003 um2, on the grid 6,028 um2
+     - 6,029 um2, on the grid 6,060 um2
    * - Outline, on the tile grid
      - 86.400 x 79.920 um
-     - 84.240 x 75.600 um (6,368.5 um2)
+     - 84.672 x 75.600 um (6,401.2 um2)
    * - Utilization of the routed tile, cells and taps
      -
      - 58.8%
 
 Repair, hold buffers and the clock tree add about 5% to the synthesized
-cells (22,858 in the routed tile), so the routed tile sits 2.8 points above
+cells (22,981 in the routed tile), so the routed tile sits 2.6 points above
 the 56% of the specification. The floorplan check allows 3 points.
 
 Inside the tile, data flows from west to east as it does at the top. The
@@ -497,8 +498,10 @@ Die
 
 Tiles stand in four rows of four. The channels are the widest multiples of
 the tile grid within the specification's 12 um, 11.664 um between columns
-and 10.8 um between rows. The west strip is 30.24 um wide and the east strip
-15.12 um, with 4.32 um above and below the array. The top's own cells
+and 10.8 um between rows. The west strip is 38.88 um wide and the east strip
+6.48 um, with 4.32 um above and below the array. The west strip started at
+30.24 um and took 8.64 um from the east strip, because the window buffer's
+write and read trees ran out of vertical tracks there (run ``layout-2``). The top's own cells
 were estimated at 2,900 um2 and came to 6,370 um2 in the routed top, most of
 it the window buffer, so the west strip and the channels next to it are the
 densest part of the top. Its placement keeps a target density of 0.5 there,
@@ -511,17 +514,17 @@ which left 20 tracks of global-route overflow and none over full capacity.
      - Sum
      - Figure
    * - Width
-     - 30.24 + 4 x 84.240 + 3 x 11.664 + 15.12
-     - 417.312 um
+     - 38.88 + 4 x 84.672 + 3 x 11.664 + 6.48
+     - 419.040 um
    * - Height
      - 4.32 + 4 x 75.600 + 3 x 10.8 + 4.32
      - 343.440 um
    * - Area
      -
-     - 143,322 um2
+     - 143,915 um2
    * - Ratio
      -
-     - 1.215 to 1
+     - 1.220 to 1
 
 The horizontal channels between rows 0 and 1 and between rows 2 and 3 hold
 the pass-through flop rows. The vertical channels hold the tile clock gates

@@ -1,0 +1,144 @@
+Runs
+====
+
+One row per run that decided something. Slacks are the worst at SS for setup and at FF for hold,
+in ps, with extracted parasitics after routing and estimated ones before. Overflow is global-route
+overflow over the layers' reserve before detailed routing. Each record below the table gives the
+paths or report lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-sizing
+     - both
+     - synthesis
+     - tile +13, top -10.6 (ideal clocks)
+     - tile 0, top -288
+     -
+     -
+     -
+     - 3,064 and 4,876
+     - ``synth-sizing.rst``
+   * - place-tile-1
+     - tile
+     - global placement
+     - 0 (worst slack +123.9)
+     - 0
+     -
+     -
+     -
+     - 3,482
+     -
+   * - place-top-1 to 4
+     - top
+     - global placement, strips fenced
+     - -518 to -1,584
+     -
+     -
+     - congestion 3 to 22 times the target
+     -
+     -
+     - ``place-top-fences.rst``
+   * - place-top-5
+     - top
+     - global placement
+     - -101.45
+     - -2,350
+     -
+     -
+     -
+     -
+     - ``place-top-derotator.rst``
+   * - reset-x-1
+     - top
+     - four-state reset simulation of the netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset-x-crossing.rst``
+   * - layout-1
+     - tile, top
+     - GDS
+     - 0 and 0 (+54.9, +96.8)
+     - 0, 0
+     - +9.5, +5.9
+     - 0, 20 tracks
+     - 0, 0 router violations
+     - 3,519 and 6,370
+     - ``layout-1.rst``
+   * - signoff-tile-1
+     - tile
+     - whole sign-off
+     - 0 (+67.2)
+     - 0
+     - +9.8
+     -
+     - clean
+     - 3,519
+     - ``signoff-tile-1.rst``
+   * - signoff-top-0
+     - top
+     - whole sign-off of layout-1, stopped before DRC
+     - 0
+     - 0
+     - 0
+     -
+     - not reached
+     - 6,370
+     - ``signoff-top.rst``
+   * - layout-2
+     - tile, top
+     - GDS
+     - 0 and 0 (+45.9, +112.4)
+     - 0, 0
+     - +8.7, +10.1
+     - 0, 9 tracks
+     - 0, 0 router violations
+     - 3,526 and 6,366
+     - ``layout-2.rst``
+   * - signoff-tile-2
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+57.8)
+     - 0
+     - +8.7
+     -
+     - clean
+     - 3,526
+     - ``signoff-tile-2.rst``
+   * - flat-timing-2, clock-levels-2
+     - partition
+     - flat timing and clock skew across the levels on layout-2
+     - 0 (+45.9)
+     - 0
+     - +8.7
+     -
+     -
+     -
+     - ``layout-2.rst``
+   * - signoff-top-1
+     - top
+     - whole sign-off
+     - TOPROW
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-top.rst``
+
+The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
+written by its own ``--record`` option.
