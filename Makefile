@@ -19,7 +19,7 @@ SYNTH_SLVT_MAX_PERCENT := 35
 
 include tools/tools.mk
 
-.PHONY: all cases bench synth-tile synth-top libs ci ci-top ci-tile ir-split signoff early early-tile early-top \
+.PHONY: all cases bench synth-tile synth-top libs ci ci-top ci-tile ir-split handoff signoff early early-tile early-top \
   signoff-quick equivalence-tile check-placed-tile check-placed-top FORCE
 all: synth-tile synth-top
 
@@ -96,6 +96,23 @@ synth-top: $(TOP_NETLIST)
 -include scripts/checks.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
   clock-levels ir-split
+
+# Hand-off views of both levels, collected from the layout flow
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_VIEWS) $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	for level in mlse_tile mlse_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/$$level.lef constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	  for corner in SS TT FF; do \
+	    cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/*
 
 # Static IR drop of both levels together, from the two sign-off runs
 ir-split:

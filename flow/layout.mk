@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 IMAGE_SCALE ?= magick
 KLAYOUT ?= klayout
 
-.PHONY: floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile layout-tile \
+.PHONY: floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile layout-tile views-top \
   floorplan-top place-top scan-top cts-top route-top final-top layout-top layout check-floorplan \
   check-floorplan-tile check-floorplan-top check-floorplan-selftest check-final check-final-tile check-final-top \
   check-final-selftest
@@ -222,6 +222,21 @@ scan-top: $(TOP_DIR)/scan.odb
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 final-top: $(TOP_FINAL) $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+
+# Top views for the chip, one session for each corner as for the tile
+TOP_VIEWS := $(TOP_DIR)/mlse_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/mlse_top_$(corner).lib)
+$(eval $(call stamp_rule,$(TOP_DIR)/views.sha,$(TOP_FINAL) $(TOP_SDC) $(TILE_VIEWS) flow/top/views.tcl \
+  flow/setup.tcl,$(PNR_RUN)))
+
+$(TOP_DIR)/views.sha: $(TOP_FINAL)
+
+$(TOP_VIEWS) &: $(TOP_DIR)/views.sha
+	$(call layout_stage,$(TOP_DIR),flow/top/views.tcl,$(TOP_DIR)/views_SS.log,$(TOP_ENV) CORNER=SS)
+	$(call layout_stage,$(TOP_DIR),flow/top/views.tcl,$(TOP_DIR)/views_TT.log,$(TOP_ENV) CORNER=TT)
+	$(call layout_stage,$(TOP_DIR),flow/top/views.tcl,$(TOP_DIR)/views_FF.log,$(TOP_ENV) CORNER=FF)
+
+views-top: $(TOP_VIEWS)
+
 layout-top: final-top
 layout: layout-tile layout-top
 

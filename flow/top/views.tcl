@@ -1,0 +1,35 @@
+# Top abstract and timing view for one corner, for the chip's integration
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/setup.tcl
+
+read_kit_liberty $corner
+read_liberty $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
+read_db $::env(STAGE_DIR)/final.odb
+
+# The driving cells name the slow library, and the model would count one into
+# every arc at every corner, so the view is timed from a copy without them.
+set source [open $::env(SDC)]
+set text [string map [list "\\\n" " "] [read $source]]
+close $source
+set lines {}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    lappend lines $line
+  }
+}
+set view_sdc $::env(STAGE_DIR)/views_$corner.sdc
+set copy [open $view_sdc w]
+puts $copy [join $lines "\n"]
+close $copy
+
+# The routed wires of this corner, and port budgets at the tree's mean arrival
+read_spef $::env(STAGE_DIR)/final_$corner.spef
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_kit_rules
+
+write_timing_model -library_name mlse_top_$corner -cell_name mlse_top $::env(STAGE_DIR)/mlse_top_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/mlse_top.lef
+}
