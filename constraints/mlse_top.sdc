@@ -91,6 +91,8 @@ bounded_crossing [get_ports rst_dsp_n] [get_pins u_dsp_reset.u_reset_sync.stage1
     "rst_dsp_n enters its reset synchronizer"
 bounded_crossing [get_ports rst_ring_n] [get_pins u_config_ring.u_reset_sync.stage1*/D] \
     "rst_ring_n enters its reset synchronizer"
+bounded_crossing [get_ports rst_ring_n] [get_pins u_ring_reset_dsp.stage1*/D] \
+    "rst_ring_n enters its clk_dsp synchronizer, which holds off captures of the configuration"
 
 # Configuration handshake
 bounded_crossing [get_pins u_config_ring.request*/CLK] [get_pins u_config_dsp.u_request_sync.stage1*/D] \
