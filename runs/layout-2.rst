@@ -90,3 +90,10 @@ Flat timing of the whole partition, all sixteen tile netlists with their SPEF un
   flat timing: pass in both modes
 
 The clock check across the levels passed at SS, TT and FF, every port-register pair within 30 ps.
+
+The project's other checks on the same layout passed too. The scan flush (``scan-shift-2``)
+shifted a pattern through all 16 tile chains and all 280 top chains with no wrong bit. The cell mix
+(``cell-mix-2``) found 14.3% SLVT cells and 0.92% hold-buffer area in the tile, 2.3% and 4.55% at
+the top. The four-state reset simulation of both synthesized netlists (``reset-x-2``) left no
+control output unknown after reset, which the top's netlist had failed before the configuration
+crossing was changed (``reset-x-1``).

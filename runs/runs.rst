@@ -119,9 +119,9 @@ paths or report lines, the cause and the fix.
      - clean
      - 3,526
      - ``signoff-tile-2.rst``
-   * - flat-timing-2, clock-levels-2
+   * - flat-timing-2, clock-levels-2, scan-shift-2, cell-mix-2, reset-x-2
      - partition
-     - flat timing and clock skew across the levels on layout-2
+     - the project's own checks on layout-2
      - 0 (+45.9)
      - 0
      - +8.7
@@ -129,14 +129,24 @@ paths or report lines, the cause and the fix.
      -
      -
      - ``layout-2.rst``
+   * - signoff-top-partial
+     - top
+     - slack, clocks and electrical on layout-2
+     - 0 (+132.7)
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - ``signoff-top.rst``
    * - signoff-top-1
      - top
-     - whole sign-off
-     - TOPROW
+     - whole sign-off, ended by the out-of-memory killer after crossings
      -
      -
      -
      -
+     - not reached
      -
      - ``signoff-top.rst``
 
