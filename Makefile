@@ -162,13 +162,24 @@ early-top: $(TOP_EARLY)
 early: early-tile early-top
 
 # The files that signoff/mlse_tile.toml and signoff/mlse_top.toml name
-SIGNOFF_INPUTS := $(TILE_NETLIST) $(TILE_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_VIEWS) \
-  $(TOP_NETLIST) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+TILE_SIGNOFF_INPUTS := $(TILE_NETLIST) $(TILE_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_VIEWS)
+TOP_SIGNOFF_INPUTS := $(TOP_NETLIST) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
-signoff: $(SIGNOFF_INPUTS)
-	$(SIGNOFF) run signoff/mlse_tile.toml
-	$(SIGNOFF) run signoff/mlse_top.toml
-	$(MAKE) -k $(LAYOUT_CHECKS) $(OWN_CHECKS)
+# The tile's run goes beside the top's layout, and the top's run, which reads the tile's, comes
+# after both. The top's run needs the machine to itself: beside other work it has run out of memory.
+SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+
+.PHONY: signoff-tile-run
+signoff-tile-run: $(TILE_SIGNOFF_INPUTS)
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_TILE_JOBS) --record
+
+signoff:
+	status=0; \
+	$(MAKE) -k -j 2 signoff-tile-run $(TOP_SIGNOFF_INPUTS) || status=1; \
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
+	$(MAKE) -k $(LAYOUT_CHECKS) $(OWN_CHECKS) handoff || status=1; \
+	exit $$status
 
 # Equivalence of the placed tile with its RTL
 # Scan is compared in functional mode: scan_en is held at 0 and the scan outputs, tied low in
