@@ -70,3 +70,13 @@ def make_stimulus(seed, num_beats, channel):
             previous = symbol
         beats.append((coarse_phase(estimate), samples))
     return Stimulus(beats, sent)
+
+
+def erase_symbols(stimulus, period, positions):
+    """The stimulus with a zero sample at every stream symbol n whose n mod period is in positions."""
+    beats = []
+    for beat, (angle, samples) in enumerate(stimulus.beats):
+        kept = [(0, 0) if (BEAT_SYMBOLS * beat + index) % period in positions else sample
+                for index, sample in enumerate(samples)]
+        beats.append((angle, kept))
+    return Stimulus(beats, stimulus.sent)

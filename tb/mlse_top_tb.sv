@@ -33,6 +33,9 @@ module mlse_top_tb;
   // configuration is judged against every set the partition could hold during that time.
   localparam int ASSIGN_WINDOW = 64;
 
+  // fewest changes of set that the loop gain stream must show
+  localparam int LOOP_GAIN_SWITCHES = 8;
+
   localparam int INPUT_IDLE = 0;
   localparam int INPUT_FULL = 1;
   localparam int INPUT_RANDOM = 2;
@@ -1239,6 +1242,36 @@ module mlse_top_tb;
     if (switch_count != 1 || switch_from != SET_FIRST || switch_to != SET_SECOND) begin
       fail($sformatf("expected one switch from set %0d to set %0d, saw %0d (last from %0d to %0d)", SET_FIRST,
                      SET_SECOND, switch_count, switch_from, switch_to));
+    end
+    flip_loop_gain();
+  endtask
+
+  // The loop shift flips between 0 and 15 as fast as the ring allows, on a second stream after
+  // rst_dsp_n. A tile often takes its next pair while it runs the tail of the previous one, and
+  // each pair must keep its own shift to the end of its windows.
+  task automatic flip_loop_gain();
+    int target;
+    input_mode = INPUT_IDLE;
+    load_case("loop_gain");
+    stream_length = case_beats;
+    update_config(SET_FIRST);
+    pulse_dsp_reset();
+    wait_stream_restart();
+    input_mode = INPUT_FULL;
+
+    allowed_mask = (1 << SET_FIRST) | (1 << SET_SECOND);
+    target = SET_FIRST;
+    while (beats_accepted < stream_length - 100 && !finished) begin
+      target = other_set(target);
+      push_set(target);
+      wait_ring_idle();
+    end
+    wait_ring_cycles(SETTLE_RING_CYCLES);
+    allowed_mask = 1 << target;
+    drain_stream(4 * stream_length + 2000);
+    note($sformatf("%0d switches between the two loop gains", switch_count));
+    if (switch_count < LOOP_GAIN_SWITCHES) begin
+      fail($sformatf("the loop gain stream switched sets only %0d times", switch_count));
     end
   endtask
 
