@@ -394,17 +394,16 @@ proc hook_options {name} {
 
 # One step of the matching between the top's registers and the tiles: a
 # buffer behind a root on the earlier side, or one taken out of the later
-# side. The top's tree is mostly wire and the tiles' mostly cells, so the gap
-# between the means moves from one corner to the other (by 10 to 15 ps from SS
-# to FF), and the step aims at its mean over the corners. Returns the
-# instance added or removed, or nothing where that lies within the tolerance.
-proc match_clock_step {stage views tolerance buffer_cell} {
+# side. The gap is read at each corner of the views and judged at the first,
+# less the shift that routing is expected to add. Returns the instance added
+# or removed, or nothing where that lies within the tolerance.
+proc match_clock_step {stage views tolerance buffer_cell route_shift} {
   set block [ord::get_db_block]
   set gaps {}
   dict for {corner view} $views {
     lappend gaps [report_clock_balance $stage $corner $view]
   }
-  set gap [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+  set gap [expr {[lindex $gaps 0] - $route_shift}]
   if {abs($gap) <= $tolerance} {
     return ""
   }

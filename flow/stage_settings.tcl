@@ -25,6 +25,12 @@ set clock_max_sink_slew 60
 # Matching of the top registers on the tiles' port paths to the tiles' registers
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_match_tolerance 8
+
+# The matching reads placement parasitics. Routing then made the top's
+# registers 9.0 and 9.1 ps later against the tiles at SS in the two layouts
+# built so far, and one pair ended 30.9 ps apart, so the matching aims that far
+# ahead of the tiles.
+set clock_match_route_shift 9
 set clock_match_buffers 16
 
 # repair

@@ -61,7 +61,9 @@ detailed_placement
 # The tiles' registers take the gate trunk, the gate and the tile's own tree,
 # as its views give it. The earlier of the tiles and the top registers on
 # their port paths gets buffers behind its root, one at a time, until the two
-# means lie within the tolerance.
+# means lie within the tolerance at SS, where the top's registers spread
+# widest. The top's tree is mostly wire and the tiles' mostly cells, so the
+# gap at FF follows about 15 ps above the one at SS.
 read_constraints_after_tree
 estimate_parasitics -placement
 set views {}
@@ -70,7 +72,7 @@ foreach corner $timing_corners {
 }
 set matched 0
 while {$matched < $clock_match_buffers} {
-  set step [match_clock_step matching $views $clock_match_tolerance $clock_delay_buffer]
+  set step [match_clock_step matching $views $clock_match_tolerance $clock_delay_buffer $clock_match_route_shift]
   if {$step eq ""} {
     break
   }

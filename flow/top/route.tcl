@@ -26,7 +26,7 @@ foreach corner $timing_corners {
 }
 extract_corner_parasitics route $timing_corners $timing_corners
 set matched 0
-while {[match_clock_step route $views $clock_match_tolerance $clock_delay_buffer] ne ""} {
+while {[match_clock_step route $views $clock_match_tolerance $clock_delay_buffer 0] ne ""} {
   if {[incr matched] > $clock_match_buffers} {
     error "clock matching: still apart after $matched buffers"
   }
