@@ -9,8 +9,9 @@ the FEC deinterleaver east of it. It also carries the equalizer's
 480-bit sample bus from north to south. The block uses metal up to M7, and
 the chip's M8 and M9 carry power over it.
 
-The behaviour at every port is specified in ``doc/interface.rst``, and the
-floorplan and budgets are derived in ``doc/plan.rst``.
+The behaviour at every port is specified in the Diabase-MLSE interface
+specification, and the floorplan and budgets are derived in the Diabase-MLSE
+design plan.
 
 
 Ports and edges

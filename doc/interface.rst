@@ -13,7 +13,7 @@ This document gives everything that is seen at the ports of ``mlse_top`` and
 ``mlse_tile``, with every numeric rule, so that a testbench and the reference
 model can predict each output bit. The numbers are for L = 28 (K = 20), and
 formulas in L and K are given where the value follows the window length. How
-the design is built, and why, is in the design plan (``doc/plan.rst``).
+the design is built, and why, is in the design plan.
 
 
 Top-level ports

@@ -14,7 +14,7 @@ The kit is ASAP7, and clk_dsp runs at 850 MHz (1.176 ns) at SS, 0.63 V and
 
 This plan explains how the design is built and where it sits on the die.
 What is seen at the ports, and every numeric rule the testbenches check, is
-in the interface specification (``doc/interface.rst``). All parameters live
+in the interface specification. All parameters live
 in the package ``mlse_pkg``.
 
 .. |synth_tile_cells| replace:: 21,710
@@ -395,8 +395,11 @@ clk_dsp enters at the middle of the west edge. A balanced trunk reaches the
 sixteen tile clock gates, each beside the middle of its tile's west edge, and
 the top's own flops. Because each tile's tree starts at its clock pin, the
 top's flops are delayed to match the gate plus the tile's insertion delay,
-taken from the tile's timing views. The flat timing script checks the result
-across all sixteen tiles. clk_ring stays in the west strip and needs only a
+taken from the tile's timing views. The match is judged at SS, where the
+top's registers spread widest, and aims 9 ps ahead of the tiles, because
+routing makes the top's tree that much later than the placement estimate.
+It is checked again on extracted wires after routing. The flat timing script
+checks the result across all sixteen tiles. clk_ring stays in the west strip and needs only a
 small tree.
 
 
