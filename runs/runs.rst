@@ -149,6 +149,27 @@ paths or report lines, the cause and the fix.
      - not reached
      -
      - ``signoff-top.rst``
+   * - make-signoff-1
+     - tile, top
+     - ``make signoff`` from a clean checkout: both levels SIGNOFF PASS, clock check across the
+       levels failed at SS (30.9 ps)
+     - 0 and 0 (+57.8, +70.8)
+     - 0, 0
+     - +8.7, +10.6
+     - 1, 6 tracks
+     - 0, 0 beyond the stock rules
+     - 3,526 and 6,513
+     - ``make-signoff.rst``
+   * - make-signoff-2
+     - tile, top
+     - ``make signoff`` from a clean checkout: both levels SIGNOFF PASS, every own check passed
+     - 0 and 0 (+57.8, +44.6)
+     - 0, 0
+     - +8.7, +10.6
+     - 1, 7 tracks
+     - 0, 0 beyond the stock rules
+     - 3,526 and 6,474
+     - ``make-signoff.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -29,3 +29,7 @@ and was then ended by the machine's out-of-memory killer while the CI run of a f
 beside it. Its remaining checks, DRC above all, are open, and the top is not signed off. Its early
 run after the CI check found one unconstrained endpoint, the first stage of the new clk_dsp
 synchronizer of ``rst_ring_n``, which now has its bounded crossing like the other reset inputs.
+
+The first whole run of the top, on a layout built from a clean checkout, is ``make-signoff-1`` in
+the record of the clean-checkout runs, and the first that passed with every own check is
+``make-signoff-2``.
