@@ -10,7 +10,7 @@ make-signoff-1
 --------------
 
 Commit 83c67a9, 80 minutes. The tile came out exactly as in ``layout-2`` (22,981 cells, the same
-slacks), and the top was synthesized again for the bounded ``rst_ring_n`` crossing (33,717 cells,
+slacks), and the top was synthesized again for the bounded ``rst_ring_n`` crossing (33,701 cells,
 44,321 after layout). Both sign-off runs passed, the top's for the first time whole::
 
   PASS  drc          3 of 3 items passed, 3420 s
@@ -32,8 +32,8 @@ In every pair the top's register was the later one, by 2 to 31 ps at SS. The mat
 tree to the tiles judged the mean of the SS and FF gaps on placement parasitics, and stopped at
 -4.2 ps at SS and +11.4 ps at FF. Routing then made the top's registers later by 9.1 ps at SS, as
 it had by 9.0 ps in ``layout-2``, which left the tiles 14.6 ps early on average. One buffer step is
-15.7 ps at SS and 9.7 ps at FF, so the mean of the two corners could not tell the two nearest
-choices apart.
+15.7 ps at SS and 9.7 ps at FF, and the mean of the two corners chose the buffer count that left
+SS furthest from the tiles.
 
 The matching now judges the SS gap, where the top's registers spread widest, less the 9 ps that
 routing adds, and the check after routing judges the SS gap alone. On the same netlist, laid out
