@@ -856,6 +856,30 @@ holds kept decisions 20g to 20g + 19 of the window, the last group may be
 shorter, and decision i of the group is in ``dec_data[4i+3:4i]``. Unused
 bits are 0.
 
+Both windows of a pair are traced back once its forward pass is done. The
+two tracebacks start in pair cycle 2L + 5 and take one step per cycle from
+symbol L-1 down to symbol 4, and ``dec_avail`` rises at the pins for both
+slots in pair cycle 3L + 3 (87 at L = 28). A pair that finds the tile idle
+starts its forward pass in the second cycle after its A0 is at the pins. If
+A0 is at the pins in cycle b, both bits then rise in cycle b + 3L + 5 (b + 89
+at L = 28).
+
+A full output buffer can hold this back. The traceback of slot s starts only
+in a cycle in which ``dec_avail[s]`` is low at the pins and both bits have
+already risen for the previous pair. It starts in the first cycle from pair
+cycle 2L + 5 on that meets both conditions, and ``dec_avail[s]`` rises L - 2
+cycles later (26 at L = 28). A waiting traceback also keeps its decision
+bank, so a pair starts its forward pass in the first cycle that meets all of
+these:
+
+- it is the second cycle after the pair's A0 is at the pins, or later
+- it comes after pair cycle 2L-1 of the previous pair
+- it is the second cycle after both bits have risen for the pair before the
+  previous one, or later
+
+``dec_avail[s]`` never rises before pair cycle 3L + 3, and so never before
+cycle b + 3L + 5.
+
 If ``dec_req`` is high at the pins in cycle c, ``dec_valid`` is high with the
 answer in cycle c+2, exactly. ``dec_data`` is 0 in every cycle in which
 ``dec_valid`` is low, so the top may combine the sixteen returns with an OR.

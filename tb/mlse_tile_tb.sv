@@ -17,6 +17,9 @@ module mlse_tile_tb;
   localparam int MAX_ERRORS = 12;
   localparam int RANDOM_PAIRS = 480;
   localparam int RESET_SWEEP_CYCLES = 4 * WIN_LEN + 40;
+  localparam int TRACE_START_CYCLE = 2 * WIN_LEN + 5;
+  localparam int TRACE_CYCLES = WIN_LEN - 2;
+  localparam int TRACKED_PAIRS = 8;
   localparam int EDGE_VALUES [7] = '{-32, -31, -1, 0, 1, 30, 31};
 
   // ports
@@ -129,6 +132,19 @@ module mlse_tile_tb;
   int previous_start_cycle;
   int longest_start_interval;
   int bursts_started;
+
+  // decision latency, counted in tile clock cycles
+  int latency_low_ticks;
+  int latency_last_low;
+  logic [1:0] avail_before;
+  int pairs_seen;
+  int pairs_started;
+  int pairs_traced [2];
+  int pairs_risen [2];
+  int pair_first_chunk [TRACKED_PAIRS];
+  int pair_start [TRACKED_PAIRS];
+  int pair_trace [TRACKED_PAIRS][2];
+  int pair_rise [TRACKED_PAIRS][2];
 
   // random numbers
 
@@ -584,6 +600,104 @@ module mlse_tile_tb;
     end
   endfunction
 
+  // decision latency at the pins
+
+  function automatic void clear_latency();
+    pairs_seen = 0;
+    pairs_started = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      pairs_traced[slot] = 0;
+      pairs_risen[slot] = 0;
+    end
+  endfunction
+
+  // both windows of the pair raised dec_avail before the given tick
+  function automatic bit pair_traced(int pair, int limit);
+    if (pair < 0) begin
+      return 1'b1;
+    end
+    return pairs_risen[0] > pair && pairs_risen[1] > pair && pair_rise[pair % TRACKED_PAIRS][0] < limit
+        && pair_rise[pair % TRACKED_PAIRS][1] < limit;
+  endfunction
+
+  // Called after each tile clock edge, where the inputs on the pins are those of the cycle before
+  // that edge and dec_avail is that of the cycle after it.
+  function automatic void check_latency();
+    int pair;
+    int entry;
+    int due;
+    bit rose;
+
+    // reset
+    if (rst_n !== 1'b1) begin
+      latency_low_ticks++;
+      if (latency_low_ticks >= RESET_TICKS) begin
+        latency_last_low = ticks - 1;
+      end
+      clear_latency();
+      avail_before = dec_avail;
+      return;
+    end
+    latency_low_ticks = 0;
+
+    // the pin's reset reaches the tile's logic two cycles later
+    if (latency_last_low < 0 || ticks - 1 <= latency_last_low + 2) begin
+      clear_latency();
+      avail_before = dec_avail;
+      return;
+    end
+
+    if (win_valid === 1'b1 && win_slot === 1'b0 && win_chunk === 3'd0) begin
+      pair_first_chunk[pairs_seen % TRACKED_PAIRS] = ticks - 1;
+      pairs_seen++;
+    end
+
+    // forward pass: after A0, after the previous pass and once the bank of the pair before is free
+    pair = pairs_started;
+    entry = pair % TRACKED_PAIRS;
+    if (pair < pairs_seen && ticks >= pair_first_chunk[entry] + 2
+        && (pair == 0 || ticks >= pair_start[(pair - 1) % TRACKED_PAIRS] + 2 * WIN_LEN)
+        && pair_traced(pair - 2, ticks - 1)) begin
+      pair_start[entry] = ticks;
+      pairs_started++;
+    end
+
+    for (int slot = 0; slot < 2; slot++) begin
+      // traceback: from pair cycle 2L+5, with the slot's buffer free and the previous pair traced
+      pair = pairs_traced[slot];
+      entry = pair % TRACKED_PAIRS;
+      if (pair < pairs_started && ticks >= pair_start[entry] + TRACE_START_CYCLE && dec_avail[slot] === 1'b0
+          && pair_traced(pair - 1, ticks)) begin
+        pair_trace[entry][slot] = ticks;
+        pairs_traced[slot]++;
+      end
+
+      // dec_avail rises L-2 cycles after the traceback starts
+      pair = pairs_risen[slot];
+      entry = pair % TRACKED_PAIRS;
+      due = pair_trace[entry][slot] + TRACE_CYCLES;
+      rose = dec_avail[slot] === 1'b1 && avail_before[slot] !== 1'b1;
+      if (rose && pair >= pairs_started) begin
+        fail($sformatf("dec_avail[%0d] rose with no pair past its forward pass", slot));
+      end else if (rose && pair >= pairs_traced[slot]) begin
+        fail($sformatf("dec_avail[%0d] rose in pair cycle %0d, before its traceback could start (not before pair cycle %0d)",
+                       slot, ticks - pair_start[entry], TRACE_START_CYCLE + TRACE_CYCLES));
+        pair_trace[entry][slot] = ticks - TRACE_CYCLES;
+        pairs_traced[slot]++;
+      end else if (rose && ticks < due) begin
+        fail($sformatf("dec_avail[%0d] rose in pair cycle %0d, expected in pair cycle %0d", slot,
+                       ticks - pair_start[entry], due - pair_start[entry]));
+      end else if (!rose && pair < pairs_traced[slot] && ticks == due) begin
+        fail($sformatf("dec_avail[%0d] did not rise in pair cycle %0d", slot, due - pair_start[entry]));
+      end
+      if (rose && pair < pairs_started) begin
+        pair_rise[entry][slot] = ticks;
+        pairs_risen[slot]++;
+      end
+    end
+    avail_before = dec_avail;
+  endfunction
+
   // drives for the next tile clock edge
 
   function automatic void drive_idle();
@@ -711,6 +825,7 @@ module mlse_tile_tb;
 
     // observe the last tile clock edge
     if (ticked) begin
+      check_latency();
       if (rst_n === 1'b0) begin
         reset_low_ticks++;
         if (reset_low_ticks >= RESET_TICKS) begin
@@ -964,6 +1079,10 @@ module mlse_tile_tb;
     pairs_to_send = 0;
     set_traffic(0, 0, 100, 0, 0, 1'b0);
     clear_traffic();
+    latency_low_ticks = 0;
+    latency_last_low = -1;
+    avail_before = '0;
+    clear_latency();
 
     // ports, with rst_n low from the start
     clk_dsp = 1'b0;
