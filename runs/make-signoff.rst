@@ -107,3 +107,20 @@ What this run does not cover: DRC reads 294 of the top's 1,470 windows of 10 um 
 tile's, as the sign-off command draws them, so a marker elsewhere would not be seen. The global
 route left 7 tracks over the layers' 25% reserve, none over full capacity, and detailed routing
 ended with no violation.
+
+Tile bench after make-signoff-2
+-------------------------------
+
+The interface specification now gives the cycle in which ``dec_avail`` rises, and the tile bench
+checks it on every pair. On the layout of ``make-signoff-2``, the tile's whole sign-off was run
+again with that bench (commit 122c0d4, eight cores, 12 minutes)::
+
+  PASS  mutants      2 of 2 items passed, 660 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, ...
+
+The new check fails on the traceback mutant that survives at the top (``dec_avail[0] rose in pair
+cycle 86, expected in pair cycle 87``) and on ``dec_avail`` delayed by one cycle (``dec_avail[0]
+did not rise in pair cycle 87``). The top bench cannot carry the same check, because the sign-off
+command's design check allows a bench to read only the design's own pins, so that mutant still
+survives in the top's mutant check.

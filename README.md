@@ -17,9 +17,11 @@ between rows 1 and 2. The routed tile of the same run is in
 ## Targets
 
 Figures come from run `make-signoff-2`, a `make signoff` from a clean
-checkout of commit 7977795, unless the last column names another run. The
-later commits change only documents and run records. The run records are in
-[runs/](runs/runs.rst).
+checkout of commit 7977795. The later commits change documents, run records
+and the tile bench, which now also checks the cycle in which `dec_avail`
+rises; CI runs the changed bench with its mutant and coverage checks, and
+the tile's sign-off was run again with it (run record make-signoff). The run
+records are in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,9 +64,11 @@ What is still open or only partly covered:
   294 of the top's 1,470 and 36 of the tile's 72.
 - Three mutants of the top's mutant check survive. Two are equivalent under
   every input that the interface allows. The third makes a traceback report
-  its end one step early, which only sends some output beats one cycle
-  sooner. The bench checks content and order but no exact latency, since the
-  specification gives none (run record make-signoff).
+  its end one step early, which at the top's pins only sends some output
+  beats one cycle sooner, and the top's specification gives no exact latency.
+  The tile bench now checks the cycle in which `dec_avail` rises and fails on
+  that change, but the top bench may read only the top's pins (run record
+  make-signoff).
 - The top's clock slew is 58.5 ps against the limit of 60 ps, at the
   pass-through's second stage.
 - The top has 7 tracks of global-route overflow against the layers' 25%
@@ -77,8 +81,9 @@ What is still open or only partly covered:
   strip as the plan drew it (run record place-top-fences).
 - The window length is L = 28, not the L = 32 that comes nearest the tile's
   estimate (run record synth-sizing).
-- CI took 20 minutes on a fresh clone with the machine otherwise idle; the
-  top's mutant check, run beside the tile's flow, sets that time.
+- CI took 12 minutes on a fresh clone of commit 122c0d4, with an empty
+  environment and HOME and the machine otherwise idle; the top's mutant
+  check, run beside the tile's flow, sets that time.
 
 ## Testing
 
