@@ -170,6 +170,17 @@ paths or report lines, the cause and the fix.
      - 0, 0 beyond the stock rules
      - 3,526 and 6,474
      - ``make-signoff.rst``
+   * - signoff-tile-3
+     - tile
+     - whole sign-off of the make-signoff-2 layout with the latency check in the bench,
+       SIGNOFF PASS
+     - 0 (+57.8)
+     - 0
+     - +8.7
+     -
+     - clean
+     - 3,526
+     - ``make-signoff.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.
