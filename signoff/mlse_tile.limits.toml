@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 84.672 x 75.600 um, from the cell area at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6402.0

@@ -59,3 +59,8 @@ min = 10.0
 [[goal]]
 figure = "bench_output_symbols_per_cycle"
 min = 10.0
+
+# Outline fixed at RTL freeze: 419.040 x 343.440 um, four rows of four tiles at about 1.2 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 143916.0
