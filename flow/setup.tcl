@@ -458,6 +458,66 @@ proc remove_clock_buffer {inst} {
   }
 }
 
+# The single-input cells on the nets that leave a pin (out) or reach it (in),
+# up to the next register or port.
+proc single_input_chain {iterm direction} {
+  set cells {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      set wanted [expr {$direction eq "out" ? [$other isInputSignal] : [$other isOutputSignal]}]
+      if {!$wanted || [[$cell getMaster] isSequential] || [$cell isBlock]} {
+        continue
+      }
+      set inputs {}
+      foreach pin [$cell getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend inputs $pin
+        }
+      }
+      if {[llength $inputs] != 1} {
+        continue
+      }
+      lappend cells $cell
+      if {$direction eq "out"} {
+        lappend nets [[$cell getFirstOutput] getNet]
+      } else {
+        lappend nets [[lindex $inputs 0] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# Pass-through cells between the stages
+# Synthesis puts an inverter between the two pass-through stages, since the
+# scan flops have only QN, and the repairs add buffers on the long wire. Left
+# out of the stage regions, the legalizer moved them into the vertical channels
+# and the west strip's edge, and the bits of tile column 0 crowded that edge.
+# Each such cell joins the first stage's region, so it stays in its bit's
+# column and the wire runs straight down to the second stage.
+proc join_pass_stage_cells {} {
+  set region [[ord::get_db_block] findRegion pass_stage1]
+  set joined 0
+  foreach flop [$region getRegionInsts] {
+    if {![[$flop getMaster] isSequential]} {
+      continue
+    }
+    foreach cell [single_input_chain [$flop findITerm QN] out] {
+      if {[$cell getRegion] eq "NULL"} {
+        $region addInst $cell
+        incr joined
+      }
+    }
+  }
+  return $joined
+}
+
 # Gate trunk buffers in the middle of their loads
 # The tree builder put each last buffer of the gate trunk where the channels
 # cross, beside two of its four gates, so those two tiles came 16 ps before
@@ -466,32 +526,36 @@ proc remove_clock_buffer {inst} {
 # pass-through flops, the buffer joins their region, or the legalizer would
 # move it out again.
 proc center_clock_tree {driver} {
-  set block [ord::get_db_block]
   foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
       continue
     }
     center_clock_tree $inst
-    set xs {}
-    set ys {}
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        set box [[$load getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      }
+    move_to_loads $inst
+  }
+}
+
+proc move_to_loads {inst} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set box [[$load getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    set master [$inst getMaster]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    foreach region [$block getRegions] {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          $region addInst $inst
-        }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  set master [$inst getMaster]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        $region addInst $inst
       }
     }
   }

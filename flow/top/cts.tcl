@@ -55,6 +55,35 @@ report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 
 # Gate trunk, each buffer in the middle of its loads
 center_clock_tree $gate_root
+
+# Pass-through leaves
+# The leaf buffers of the pass-through flops were legalized out of the
+# channel regions to the strips' edges and drove their rows from one end, and
+# the farthest flop saw 56 ps at TT. Each moves to the middle of its flops and
+# joins their region.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads 0
+  set pass_loads 0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    incr loads
+    set region [[$load getInst] getRegion]
+    if {$region ne "NULL" && [string match pass_stage* [$region getName]]} {
+      incr pass_loads
+    }
+  }
+  if {$loads > 0 && 2 * $pass_loads > $loads} {
+    move_to_loads $inst
+    incr moved
+  }
+}
+puts "cts pass-through leaves: $moved buffers moved to the middle of their flops"
 detailed_placement
 
 # Matching

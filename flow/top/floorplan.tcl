@@ -164,6 +164,8 @@ foreach {stage pattern} $pass_stages {
   }
 }
 
+puts "top floorplan: [join_pass_stage_cells] cells between the pass-through stages join the first"
+
 # Pins
 # The clock enters at the middle of the west edge with the input beat around
 # it, so the input stage and the window buffer sit at the middle of the west

@@ -24,6 +24,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 set area_before_hold [cell_area]
 repair_timing -hold -hold_margin $top_hold_margin
+join_pass_stage_cells
 puts [format "grt hold repair: %.2f um2 added to %.2f um2" [expr {[cell_area] - $area_before_hold}] $area_before_hold]
 detailed_placement
 check_placement

@@ -35,6 +35,7 @@ buffer_all_ports scan
 set_wire_rc -signal -layers {M6 M7}
 estimate_parasitics -placement
 repair_design
+join_pass_stage_cells
 detailed_placement
 check_placement
 
