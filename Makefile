@@ -97,22 +97,100 @@ synth-top: $(TOP_NETLIST)
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
   clock-levels ir-split
 
-# Hand-off views of both levels, collected from the layout flow
+# Hand-off views of both levels
+# Each level's folder gets its GDS, LEF abstract, final netlist, Liberty and SPEF at each corner,
+# one SDC for each mode and a manifest. The SDCs are written from the routed layout with the port
+# budgets resolved, and the manifest only once every view has been read back.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_THREADS ?= 4
+STA ?= sta
+HANDOFF_READ = LIBERTY_SS='$(call corner_libs,SS)' LIBERTY_TT='$(call corner_libs,TT)' \
+  LIBERTY_FF='$(call corner_libs,FF)' KIT_LEFS='$(KIT_LEFS)' STA=$(STA) OPENROAD=$(OPENROAD) KLAYOUT=$(KLAYOUT) \
+  python3 scripts/read_handoff.py --jobs $(HANDOFF_THREADS)
 
-handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_VIEWS) $(TOP_VIEWS)
-	rm -rf $(HANDOFF)
+.PHONY: handoff-selftest
+
+# $(call handoff_sdc,LEVEL,MODE,EXTRA_ENV)
+define handoff_sdc
+@echo "flow/handoff_sdc.tcl $(1) $(2) > $(HANDOFF_CHECK)/sdc_$(1)_$(2).log"
+@$(LAYOUT_ENV) STAGE_DIR=$(BUILD)/$(1) SDC=constraints/$(1).sdc SIGNOFF_MODE=$(2) \
+  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc $(3) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) \
+  flow/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc_$(1)_$(2).log 2>&1 \
+  || { tail -n 30 $(HANDOFF_CHECK)/sdc_$(1)_$(2).log; exit 1; }
+@grep '^handoff sdc' $(HANDOFF_CHECK)/sdc_$(1)_$(2).log
+endef
+
+handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_FINAL) $(TOP_FINAL) $(TILE_VIEWS) $(TOP_VIEWS)
+	rm -rf $(HANDOFF) $(HANDOFF_CHECK)/read
+	mkdir -p $(HANDOFF_CHECK)
 	for level in mlse_tile mlse_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/$$level.lef constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
 	  for corner in SS TT FF; do \
 	    cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
 	    cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	done
+	$(call handoff_sdc,mlse_tile,func,)
+	$(call handoff_sdc,mlse_tile,shift,)
+	$(call handoff_sdc,mlse_top,func,TILE_VIEW_DIR=$(TILE_DIR))
+	$(call handoff_sdc,mlse_top,shift,TILE_VIEW_DIR=$(TILE_DIR))
+	@echo "scripts/read_handoff.py --root $(HANDOFF) --logs $(HANDOFF_CHECK)/read"
+	@$(HANDOFF_READ) --root $(HANDOFF) --logs $(HANDOFF_CHECK)/read
+	for level in mlse_tile mlse_top; do \
+	  python3 scripts/handoff_manifest.py --level $$level --folder $(HANDOFF)/$$level --build $(BUILD)/$$level \
+	    --read-summary $(HANDOFF_CHECK)/read/summary.txt; \
+	done
 	ls -l $(HANDOFF)/*
+
+# The read-back must fail on each broken copy of a tile view, for the reason named: a constraint on
+# a port that does not exist, an input and an output without their delays, a net taken out of the
+# parasitics and a pin taken out of the abstract. Only the broken file is copied, and the other
+# views are links to the hand-off.
+SELFTEST_HANDOFF := $(HANDOFF_CHECK)/selftest
+TILE_HANDOFF := $(HANDOFF)/mlse_tile
+
+# $(call handoff_break,CASE,FILE,COMMAND)
+define handoff_break
+rm -rf $(SELFTEST_HANDOFF)/$(1)
+mkdir -p $(SELFTEST_HANDOFF)/$(1)
+cp -rs $(abspath $(HANDOFF))/. $(SELFTEST_HANDOFF)/$(1)/
+rm $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
+$(3) $(TILE_HANDOFF)/$(2) > $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
+! cmp -s $(TILE_HANDOFF)/$(2) $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
+endef
+
+# $(call handoff_expect_failure,CASE,READ_OPTIONS,MESSAGE)
+define handoff_expect_failure
+@status=0; $(HANDOFF_READ) --root $(SELFTEST_HANDOFF)/$(1) --logs $(SELFTEST_HANDOFF)/$(1)/logs $(2) \
+  > $(SELFTEST_HANDOFF)/$(1)/read.txt || status=$$?; \
+cat $(SELFTEST_HANDOFF)/$(1)/read.txt; \
+if [ $$status -eq 0 ]; then echo "handoff selftest $(1): the read-back passed a broken view"; exit 1; fi; \
+grep -qF "$(3)" $(SELFTEST_HANDOFF)/$(1)/read.txt || { echo "handoff selftest $(1): failed without '$(3)'"; exit 1; }; \
+echo "handoff selftest $(1): the read-back failed (exit $$status) as it must"
+endef
+
+TILE_SDC_READ := --levels mlse_tile --views timing --corners SS --modes func
+TILE_SPEF_READ := --levels mlse_tile --views timing --corners FF --modes shift
+TOP_LEF_READ := --levels mlse_top --views lef
+
+handoff-selftest:
+	@test -f $(TILE_HANDOFF)/mlse_tile_func.sdc || { echo "no hand-off views in $(HANDOFF): run make handoff"; exit 1; }
+	$(call handoff_break,unknown_port,mlse_tile_func.sdc,sed 's/{win_valid}/{win_valid_x}/')
+	$(call handoff_expect_failure,unknown_port,$(TILE_SDC_READ),port 'win_valid_x' not found)
+	$(call handoff_break,input_without_delay,mlse_tile_func.sdc,grep -v '^set_input_delay .*{dec_req}')
+	$(call handoff_expect_failure,input_without_delay,$(TILE_SDC_READ),missing set_input_delay: dec_req)
+	$(call handoff_break,output_without_delay,mlse_tile_func.sdc,grep -v '^set_output_delay .*{win_open}')
+	$(call handoff_expect_failure,output_without_delay,$(TILE_SDC_READ),unconstrained endpoint: win_open)
+	$(call handoff_break,net_without_parasitics,mlse_tile_FF.spef,\
+	  awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}')
+	$(call handoff_expect_failure,net_without_parasitics,$(TILE_SPEF_READ),has loads and no parasitics)
+	$(call handoff_break,lef_without_pin,mlse_tile.lef,sed '/^  PIN win_valid$$/$(comma)/^  END win_valid$$/d')
+	$(call handoff_expect_failure,lef_without_pin,$(TOP_LEF_READ),win_valid)
+	@echo "handoff selftest: the read-back failed on every broken view"
 
 # Static IR drop of both levels together, from the two sign-off runs
 ir-split:
