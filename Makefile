@@ -192,6 +192,19 @@ handoff-selftest:
 	$(call handoff_expect_failure,lef_without_pin,$(TOP_LEF_READ),win_valid)
 	@echo "handoff selftest: the read-back failed on every broken view"
 
+# Feed points of the top's IR analysis
+# The chip's M8 straps land on the top's M7 supply straps. The integration notes assume each
+# rail on M8 every 20 um over the block, VDD and VSS alternating, so the analysis feeds each rail
+# only where those straps cross its M7 straps. signoff/mlse_top.supply.toml is written here and
+# committed.
+CHIP_M8_PITCH := 20
+CHIP_M8_FIRST := VDD=5 VSS=15
+
+.PHONY: supply-points
+supply-points: $(TOP_DIR)/pdn.def
+	python3 scripts/supply_points.py $< --pitch $(CHIP_M8_PITCH) $(addprefix --first ,$(CHIP_M8_FIRST)) \
+	  --out signoff/mlse_top.supply.toml
+
 # Static IR drop of both levels together, from the two sign-off runs
 ir-split:
 	python3 scripts/check_ir_split.py $(BUILD)/signoff/mlse_tile/report.json $(BUILD)/signoff/mlse_top/report.json

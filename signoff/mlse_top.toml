@@ -1,4 +1,5 @@
-include = "signoff/mlse_top.limits.toml"
+# The supply file holds the feed points of the chip's M8 straps (make supply-points)
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.supply.toml"]
 design = "designs/mlse_top.json"
 
 [files]
