@@ -261,16 +261,23 @@ TOP_SIGNOFF_INPUTS := $(TOP_NETLIST) $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 SIGNOFF_TILE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
 
-.PHONY: signoff-tile-run
+# A sign-off run records its figures in runs/signoff.csv. A release run applies the release bars,
+# under which nothing may stand on the pending list, and records nothing.
+SIGNOFF_RUN_OPTIONS ?= --record
+
+.PHONY: signoff-tile-run release
 signoff-tile-run: $(TILE_SIGNOFF_INPUTS)
-	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_TILE_JOBS) --record
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RUN_OPTIONS)
 
 signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-tile-run $(TOP_SIGNOFF_INPUTS) || status=1; \
-	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_TOP_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_OPTIONS) || status=1; \
 	$(MAKE) -k $(LAYOUT_CHECKS) $(OWN_CHECKS) handoff || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_RUN_OPTIONS=--release
 
 # Equivalence of the placed tile with its RTL
 # Scan is compared in functional mode: scan_en is held at 0 and the scan outputs, tied low in
