@@ -101,9 +101,13 @@ First review
      - The top's supply pins are its M7 straps and the chip's M8 straps land
        on them. The top's share of the IR drop is measured from M7 to the
        tiles' M5 pins, fed at the assumed M8 crossings, and the top's supply
-       layer is locked at M7.
-     - Sign-off routing and IR analysis at the top. The project's floorplan
-       check on layers and pins.
+       layer is locked at M7. Until run ``ir-feed`` the sign-off fed the
+       whole M7 straps. Fed at the crossings, the top met its 1.5% with M8
+       every 20 um for each rail but not at 40 um, so the integration notes
+       require 20 um.
+     - Sign-off routing, and IR analysis at the top fed at the M8 crossings
+       listed in the sign-off configuration. The project's floorplan check on
+       layers and pins.
    * - 8
      - Decision bank depth. Entry 2 x symbol + slot needs 64 entries at
        L = 32, more than the 56 in the requirements.

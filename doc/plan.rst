@@ -208,6 +208,12 @@ horizontal channel between rows 0 and 1, stage 2 flops in the channel between
 rows 2 and 3, each bit in the column where it runs. These 960 flops have no
 reset, so a reset of this partition never disturbs the bus.
 
+The placer does not keep a bit in its column by itself, so the flow places
+each bit's two flops at its pins' x, with the inverter between the stages
+(the scan flops have only QN) and any buffers on that wire beside the first
+stage. The long wire then runs straight down on M7, and the clock leaves of
+each stage sit in its channel among their flops (run ``layout-top-6``).
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -507,8 +513,10 @@ and 10.8 um between rows. The west strip is 38.88 um wide and the east strip
 write and read trees ran out of vertical tracks there (run ``layout-2``). The top's own cells
 were estimated at 2,900 um2 and came to 6,370 um2 in the routed top, most of
 it the window buffer, so the west strip and the channels next to it are the
-densest part of the top. Its placement keeps a target density of 0.5 there,
-which left 20 tracks of global-route overflow and none over full capacity.
+densest part of the top. Its placement keeps a target density of 0.5, and
+the wide AND-OR cells of the window buffer's and the collector's selects get a
+free site on each side, which leaves no global-route overflow (run
+``layout-top-6``).
 
 .. list-table:: Die outline (first layout)
    :header-rows: 1
@@ -598,8 +606,9 @@ Power
 The tile's grid runs M1 and M2 rails along the cell rows and M5 straps,
 which are its supply pins. The top adds M6 and M7 straps that join the
 tiles' M5 straps, and its supply pins are its M7 straps. The chip's M8
-straps land on them at the pitch that the integration notes assume, and the
-top's IR analysis feeds each rail only at those crossings. The static IR drop
+straps land on them, each rail every 20 um as the integration notes require,
+and the top's IR analysis feeds each rail only at those crossings. At 40 um
+the top's drop passed its share (run ``ir-feed``). The static IR drop
 limit per rail is split evenly between the levels (see Budgets). The tile's
 share is measured from its M5 pins, and the top's from its M7 pins to the
 tiles' M5 pins.
@@ -656,25 +665,51 @@ Outside the block, inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs see
 Size
 ----
 
+The requirements estimate 27,000 cells for the tile, 15,000 of the top's own
+and 447,000 placed cells for the whole partition. The measured runs put the
+plan lower for the tile and far higher for the top, and the partition about
+8% below the estimate. The tile is smaller because the survivor loop, the
+rotators and the branch metrics do not grow with the window, and the top is
+larger because its window buffer needs four read ports into 64 chunks of
+4 symbols, which the estimate did not foresee.
+
+We kept L = 28. It is the only length at which the decision banks are the
+56 x 16 bits that the requirements give, and the 64-chunk window buffer keeps
+the burst timing at 28 but would need about 69 chunks at 32, a fifth more of
+the top's largest unit (run record synth-sizing).
+
+The cell counts of the limits (``cells``) are the plan as it stood at the
+start, 54,000 for the tile and 30,000 for the top. The sign-off size check
+reads that setting as the planned size and allows 1.5 times as many
+synthesized cells, buffers and ties aside, so 81,000 and 45,000.
+
 .. list-table:: Cells
    :header-rows: 1
 
    * - Level
-     - Estimate
-     - Specification's limit
-     - First synthesis
+     - Requirements' estimate
+     - Plan from measured runs, placed
+     - Limits' setting (size check allows 1.5 times)
+     - Synthesized
    * - ``mlse_tile``
      - 27,000
-     - 54,000
+     - about 23,000
+     - 54,000 (81,000)
      - |synth_tile_cells|
    * - ``mlse_top``, own cells
      - 15,000
-     - 30,000
+     - about 44,000
+     - 30,000 (45,000)
      - |synth_top_cells|
-   * - Whole block, 16 tiles and top
+   * - Whole partition, 16 tiles and top
      - 447,000
-     - none
+     - about 412,000
+     -
      - |synth_all_cells|
+
+Placement, the clock trees, the port buffers and hold repair add about 6% to
+the synthesized tile and about 30% to the top, most of it buffers on the
+long nets of the array.
 
 
 Known risks
