@@ -15,16 +15,16 @@ mlse_tile,wire_length_um,112049
 mlse_top,bench_cycles,992
 mlse_top,bench_input_symbols_per_cycle,10
 mlse_top,bench_output_symbols_per_cycle,10
-mlse_top,cell_area_um2,6473.71
+mlse_top,cell_area_um2,6457.51
 mlse_top,core_area_um2,142273
 mlse_top,die_area_um2,143915
 mlse_top,excepted_endpoints,120
 mlse_top,exceptions,15
-mlse_top,hold_slack_ns,0.010644
+mlse_top,hold_slack_ns,0.001116
 mlse_top,max_delays_ns,1.176
 mlse_top,period_ns,1.176
-mlse_top,power_mw,193.022
-mlse_top,setup_slack_ns,0.044571
+mlse_top,power_mw,191.421
+mlse_top,setup_slack_ns,0.115407
 mlse_top,synth_cells,33701
 mlse_top,timed_endpoints,29608
-mlse_top,wire_length_um,1.00895e+06
+mlse_top,wire_length_um,960150
