@@ -1,188 +1,642 @@
 Diabase-MLSE integration notes
 ==============================
 
-Diabase-MLSE is a hardened partition of the coherent receive DSP, built as
-``mlse_top`` with sixteen ``mlse_tile`` instances and no macros. It takes
-ten 16QAM samples per clk_dsp cycle from the carrier-phase estimator on its
-west side and delivers ten Gray-coded decisions per cycle, in order, towards
-the FEC deinterleaver east of it. It also carries the equalizer's
-480-bit sample bus from north to south. The block uses metal up to M7, and
-the chip's M8 and M9 carry power over it.
+Diabase-MLSE is a hardened partition of the coherent receive DSP in ASAP7,
+built as ``mlse_top`` with sixteen ``mlse_tile`` instances and no macros. It
+takes ten 16QAM samples per clk_dsp cycle from the carrier-phase estimator
+west of it and delivers ten decisions per cycle, in stream order, to the FEC
+deinterleaver east of it. It also carries the equalizer's 480-bit sample bus
+from its north edge to its south edge. clk_dsp runs at 850 MHz (1.176 ns) and
+clk_ring at 100 MHz.
 
-The behaviour at every port is specified in the Diabase-MLSE interface
+The behaviour at the ports is specified in the Diabase-MLSE interface
 specification, and the floorplan and budgets are derived in the Diabase-MLSE
-design plan.
+design plan. Each table names the run that its figures come from. The
+block was last signed off in run make-signoff-3 (the run record Sign-off from
+a clean checkout, section make-signoff-3). The clock, port timing, pin
+capacitance and power tables still come from run make-signoff-2, whose top
+differed only in the placement of the pass-through bits and their clock
+leaves; the outline, the pins and the power grid are the same.
 
 
-Ports and edges
----------------
+Outline
+-------
 
-.. list-table:: Interfaces by edge
+.. list-table:: Block outline (run make-signoff-2)
    :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 419.040 x 343.440 um (143,915 um2), origin at the south-west corner
+   * - Content
+     - 16 tiles in four rows of four, 44,188 placed cells of the top's own,
+       411,884 cells in all
+   * - Layers used inside
+     - M1 to M7. The abstract obstructs M1 to M7 over the whole outline.
+   * - Layers free over the block
+     - M8 and M9, for the chip's power mesh and routing
+   * - Signal pins
+     - M4 on the west and east edges, M7 on the north and south edges
+   * - Supply pins
+     - VDD and VSS straps on M7, running north to south
+   * - Corners
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+
+The block is placed unrotated. Its M4 pins sit on the M4 tracks at
+y = 0.012 + 0.048 k um and its M7 pins on the M7 tracks at
+x = 0.016 + 0.064 k um, counted from the block's origin, so the origin must
+be placed where these tracks fall on the chip's tracks.
+
+
+Pins
+----
+
+The M4 pins are 24 nm wide and reach 84 nm into the block, and the M7 pins
+are 32 nm wide and reach 70 nm in. Within a bus the bits run in ascending
+order from north to south on the west and east edges, and from west to east
+on the north and south edges.
+
+.. list-table:: Signal pins by edge (abstract of run make-signoff-2)
+   :header-rows: 1
+   :widths: 8 6 6 14 20 46
 
    * - Edge
-     - Interface
-     - Ports
-     - Protocol
+     - Layer
+     - Pins
+     - Pitch
+     - Pin centres
+     - Ports, from north to south
    * - West
-     - clocks and resets
-     - ``clk_dsp``, ``clk_ring``, ``rst_dsp_n``, ``rst_ring_n``
-     - resets asynchronous, active low
-   * - West
-     - sample input
-     - ``in_valid``, ``in_i[59:0]``, ``in_q[59:0]``, ``in_phase[7:0]``,
-       ``in_ready``
-     - valid and ready on clk_dsp, ``in_ready`` registered
-   * - West
-     - configuration ring
-     - ``ring_in[7:0]``, ``ring_shift_in``, ``ring_update_in``,
-       ``ring_out[7:0]``, ``ring_shift_out``, ``ring_update_out``
-     - byte-wide chain on clk_ring, outputs registered
-   * - West
-     - scan inputs
-     - ``scan_en``, ``scan_in[279:0]``
-     -
+     - M4
+     - 435
+     - 0.720 um
+     - y = 14.748 to 327.228 um
+     - ``scan_in[63:0]``, ``ring_in``, ``ring_out``, ``ring_shift_in``,
+       ``ring_shift_out``, ``ring_update_in``, ``ring_update_out``,
+       ``clk_ring``, ``rst_ring_n``, ``rst_dsp_n``, ``scan_in[127:64]``,
+       ``in_valid``, ``in_ready``, ``in_phase``, ``in_i[54:0]``, ``clk_dsp``
+       (y = 171.708 um), ``in_i[59:55]``, ``in_q``, ``scan_en``,
+       ``scan_in[279:256]``, ``scan_in[255:128]``
    * - East
-     - decision output
-     - ``out_valid``, ``out_dec[39:0]``, ``out_ready``
-     - valid and ready on clk_dsp, ``out_valid`` and ``out_dec`` registered
-   * - East
-     - scan outputs
-     - ``scan_out[279:0]``
-     -
+     - M4
+     - 322
+     - 1.008 um
+     - y = 9.900 to 333.468 um
+     - ``scan_out[127:0]``, ``out_valid``, ``out_ready``, ``out_dec``,
+       ``scan_out[279:256]``, ``scan_out[255:128]``
    * - North
-     - pass-through input
-     - ``pt_in[479:0]``
-     - clk_dsp, no handshake
+     - M7
+     - 480
+     - 0.704 or 0.768 um
+     - x = 39.248 to 412.176 um
+     - ``pt_in``, bit 0 furthest west
    * - South
-     - pass-through output
-     - ``pt_out[479:0]``
-     - clk_dsp, no handshake
+     - M7
+     - 480
+     - 0.704 or 0.768 um
+     - x = 39.248 to 412.176 um
+     - ``pt_out``, bit 0 furthest west
 
-West and east pins are on M4, north and south pins on M7. The pass-through
-bits run straight down, so ``pt_in[i]`` and ``pt_out[i]`` sit at the same x
-position, with bit 0 furthest west.
+The west pins run from the middle of the edge outwards, so the input beat sits
+around ``clk_dsp``, and the scan inputs of the tile chains lie towards their
+tile rows. The output beat leaves at the middle of the east edge.
+
+The pass-through bits run straight down, and ``pt_in[b]`` and ``pt_out[b]``
+sit at the same x. Each group of 120 bits crosses one column of tiles. With
+c = b div 120 and m = b mod 120, the pin's centre is
+X = 38.880 + 96.336 c + 0.7056 (m + 0.5) um, rounded to the nearest M7 track
+at 0.016 + 0.064 k um. For example ``pt_in[0]`` is at x = 39.248 um and
+``pt_in[120]`` at x = 135.568 um. Between two groups the gap is 12.352 or
+12.416 um, over the channel between the tile columns.
+
+Most inputs present 0.6 to 0.8 fF at SS. A few present much more, up to
+20.4 fF on ``pt_in``, 16.0 fF on ``ring_shift_in``, 16.7 fF on
+``ring_update_in`` and 24.8 fF on the scan inputs of the tile chains
+(``scan_in[188]``). ``clk_dsp`` presents 4.81 fF and
+``clk_ring`` 2.64 fF. The timing views hold the figure of each pin.
 
 
-Clocks and budgets
-------------------
+Power grid
+----------
 
-clk_dsp runs at 850 MHz (1.176 ns) and is timed at SS, 0.63 V and 100 C for
-setup and also at FF for hold, with 35 ps setup and 8 ps hold uncertainty and
-5% derates early and late on cells and nets. clk_ring runs at 100 MHz
-(10 ns) and is asynchronous to clk_dsp. In the shift mode both clocks run at
-10 ns with ``scan_en`` high.
+The block's supply pins are its M7 straps. They are drawn at a pitch of
+8.64 um per net, which snaps to 8.704 um on the M7 grid, and each runs from
+y = 1.071 to 342.369 um. Below them the top's M6 straps (0.288 um wide at
+4.32 um pitch) land on the tiles' M5 supply pins.
 
-The block's port budgets assume the following outside the block, measured
-from the mean clock arrival at the block's registers.
-
-.. list-table:: Outside delays in the functional mode
+.. list-table:: Supply pins (abstract of run make-signoff-2)
    :header-rows: 1
 
+   * - Net
+     - Straps
+     - Width
+     - Centres
+   * - VDD
+     - 48
+     - 0.544 um
+     - x = 7.568 + 8.704 k um, k = 0 to 47 (the last at 416.656 um)
+   * - VSS
+     - 49
+     - 0.544 um
+     - x = 3.216 + 8.704 k um, k = 0 to 47, and x = 417.960 um
+
+The chip's M8 straps run east to west and land on the M7 straps of their net
+wherever they cross. The block requires each rail on M8 at least every 20 um
+over its whole outline, VDD and VSS alternating every 10 um (in the analysis
+VDD at y = 5 + 20 k um and VSS at y = 15 + 20 k um). The top's IR analysis
+feeds each rail only at those crossings, 816 points on VDD and 833 on VSS. At
+40 um for each rail the top's drop was 1.719%, over its share (run record
+ir-feed).
+
+.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run make-signoff-3)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - VDD
+     - VSS
+   * - Tile, from its M5 pins
+     - 1.5%
+     - 0.351% (2.46 mV)
+     - 0.298% (2.09 mV)
+   * - Top, from its M7 pins to the tiles' M5 pins
+     - 1.5%
+     - 1.436% (10.1 mV, at ``u_tile_r1_c1``)
+     - 1.176% (8.2 mV, at ``u_tile_r0_c0``)
+   * - Block, tile and top together
+     - 3%
+     - 1.787%
+     - 1.474%
+   * - Left for the chip's grid of the specification's 3% per rail
+     - none
+     - 1.213% (8.5 mV)
+     - 1.526% (10.7 mV)
+
+The budgets give the whole of the specification's 3% per rail to the tile and
+the top, so on paper nothing is left for the chip's grid. On the measured
+drops the chip's grid, from its bumps down to its M8 straps, can take 1.213%
+on VDD and 1.526% on VSS. Once the chip's M8 pitch and offsets are known, the
+block's IR check should be run again with the real crossings as its feed
+points (``make supply-points`` writes them from the top's grid).
+
+
+Clocks
+------
+
+clk_dsp enters at the middle of the west edge and clk_ring further north on
+the same edge. The two clocks are asynchronous. The only paths between them
+are inside the block, in the configuration crossing, so the chip can treat
+them as unrelated at the pins.
+
+Inside, one tree reaches the top's own registers and the sixteen tile clock
+gates, and each tile's tree starts at its gate. The tiles' registers arrive
+on average at 422.9 ps at SS and 275.3 ps at FF, against 422.0 ps and
+262.8 ps at the top's registers on the tiles' ports (layout). The port
+budgets are counted from the mean arrival at the registers, so the chip's
+clock should reach the block's pin earlier than the chip's registers by
+that mean.
+
+.. list-table:: Clock arrival from the pin to the registers, in ps (run make-signoff-2)
+   :header-rows: 1
+   :widths: 12 8 18 20 22 20
+
+   * - Clock
+     - Corner
+     - Mean at the registers (sign-off)
+     - Earliest to latest sink (layout)
+     - Least to most tree delay in the timing view
+     - Port registers, furthest from the mean (sign-off)
+   * - clk_dsp
+     - SS
+     - 426.2
+     - 242.7 to 466.0
+     - 384.1 to 426.8
+     - 16.5
+   * - clk_dsp
+     - TT
+     - 326.2
+     - not reported
+     - 296.0 to 331.6
+     - 13.7
+   * - clk_dsp
+     - FF
+     - 268.8
+     - 161.7 to 297.0
+     - 244.0 to 277.5
+     - 14.2
+   * - clk_ring
+     - SS
+     - 145.0
+     - 124.6 to 156.1
+     - 126.0 to 141.0
+     - 7.8
+   * - clk_ring
+     - TT
+     - 108.8
+     - not reported
+     - 98.3 to 107.6
+     - 3.3
+   * - clk_ring
+     - FF
+     - 88.1
+     - 78.8 to 94.8
+     - 81.8 to 88.1
+     - 1.2
+
+The three arrival columns are measured differently. The sign-off's mean lies
+midway between the early and the late arrival, averaged over the top's own
+registers of the clock (6,165 on clk_dsp, 91 on clk_ring), with the
+constraints' BUFx2 driving the pin. The layout's range covers every sink of
+the top's tree with the 5% early and late derates. The timing view gives the
+rising edge for a 20 ps slew at the pin, with no driver.
+The spread is taken over 1,192 clk_dsp port registers against a limit of
+58.8 ps (5% of the period), and over 60 clk_ring port registers against
+500 ps. The clock slew at the registers was at most 58.5 ps at TT in run
+make-signoff-2 and is 40.9 ps in run make-signoff-3, against a limit of
+60 ps.
+
+
+Port timing
+-----------
+
+The constraints time each port against the clock of its interface, with
+35 ps setup and 8 ps hold uncertainty and 5% early and late derates on cells
+and nets. They drive each input from a ``BUFx2_ASAP7_75t_L`` and load each
+output with 4 fF. Each budget is the maximum time outside the block, counted
+from the mean clock arrival at the block's registers in the table above, and
+every minimum outside delay is 0. The shift mode runs both clocks at 10 ns
+and keeps the functional budgets, except on the scan ports.
+
+The timing view's figures are counted from the clock edge at the block's pin,
+with the block's clock tree inside them. They are read here for a 20 ps slew
+on the clock and data pins and a 4 fF load. For inputs the table gives setup
+and hold, the worst over the bits of the group and both data edges. For
+outputs it gives the latest and the earliest clock-to-output of the group.
+
+.. list-table:: Port budgets and the timing view at the pins, in ps (run make-signoff-2)
+   :header-rows: 1
+   :widths: 24 8 8 10 10 20 20
+
    * - Ports
+     - Dir
      - Clock
-     - Maximum outside delay
-   * - ``in_*`` (``in_ready`` included)
+     - Budget, func
+     - Budget, shift
+     - At SS
+     - At FF
+   * - ``in_valid``, ``in_i``, ``in_q``, ``in_phase``
+     - in
      - clk_dsp
-     - 470 ps
-   * - ``out_*`` (``out_ready`` included)
+     - 470
+     - 470
+     - -35.6 / 320.6
+     - -54.0 / 208.1
+   * - ``in_ready``
+     - out
      - clk_dsp
-     - 590 ps
-   * - ``pt_in``, ``pt_out``
+     - 470
+     - 470
+     - 643.5 / 611.5
+     - 375.7 / 361.7
+   * - ``out_ready``
+     - in
      - clk_dsp
-     - 530 ps
-   * - ``ring_*``
+     - 590
+     - 590
+     - 59.0 / 223.3
+     - -0.2 / 161.9
+   * - ``out_valid``, ``out_dec``
+     - out
+     - clk_dsp
+     - 590
+     - 590
+     - 648.7 / 531.2
+     - 382.4 / 328.5
+   * - ``pt_in``
+     - in
+     - clk_dsp
+     - 530
+     - 530
+     - 45.5 / 362.4
+     - -21.9 / 220.6
+   * - ``pt_out``
+     - out
+     - clk_dsp
+     - 530
+     - 530
+     - 789.5 / 544.5
+     - 481.3 / 331.8
+   * - ``ring_in``, ``ring_shift_in``, ``ring_update_in``
+     - in
      - clk_ring
-     - 4.5 ns
+     - 4,500
+     - 4,500
+     - 172.0 / 66.8
+     - 84.3 / 45.1
+   * - ``ring_out``, ``ring_shift_out``, ``ring_update_out``
+     - out
+     - clk_ring
+     - 4,500
+     - 4,500
+     - 383.8 / 297.3
+     - 214.1 / 172.8
+   * - ``scan_in[278:0]``
+     - in
+     - clk_dsp
+     - 588
+     - 5,000
+     - -20.1 / 310.7
+     - -46.1 / 205.1
+   * - ``scan_in[279]``
+     - in
+     - clk_ring
+     - 5,000
+     - 5,000
+     - 8.3 / 57.3
+     - 9.2 / 29.8
+   * - ``scan_out[278:0]``
+     - out
+     - clk_dsp
+     - 588
+     - 5,000
+     - 789.8 / 568.9
+     - 489.5 / 348.8
+   * - ``scan_out[279]``
+     - out
+     - clk_ring
+     - 5,000
+     - 5,000
+     - 479.9 / 462.6
+     - 283.7 / 269.3
 
-Minimum outside delays are 0. The block assumes a ``BUFx2_ASAP7_75t_L``
-driving each input and a 4 fF load on each output. The clock insertion
-delays to use at the chip come from the block's timing views.
+For example, at SS ``out_ready`` must arrive 59.0 ps before the clk_dsp edge
+at the pin and stay 223.3 ps after it. A negative setup means that the data
+may arrive after the edge at the pin, because the block's registers see that
+edge later.
 
+The views model the functional mode only, and there is no view of the shift
+mode. In sign-off, shift kept at least 1,019.9 ps of setup slack at SS and
+10.6 ps of hold slack at FF. In the functional mode the worst setup path
+starts at ``out_ready`` and ends in the collector's occupancy count, with
+44.6 ps of slack at SS, and the worst hold slack is 10.6 ps at FF.
 
-Configuration ring
-------------------
-
-The partition takes three bytes of the chip's configuration ring (isi_i,
-isi_q and gain) and passes data and both strobes on to the next partition
-one clk_ring cycle later. Connect ``ring_out``, ``ring_shift_out`` and
-``ring_update_out`` to ``ring_in``, ``ring_shift_in`` and
-``ring_update_in`` of the next partition.
-
-In a chain of N partitions driven into the first one, the host shifts 3N
-bytes, starting with isi_i of the last partition and ending with gain of the
-first, and then pulses update once. Each partition passes the update on one
-cycle later, so the last one updates N - 1 cycles after the first, and every
-partition receives its own three bytes whether the shifts come in
-consecutive cycles or with gaps. New settings reach the detector in pair
-order within a few cycles of the update. A second update may follow at any
-spacing and always takes effect. The reset values, and the strobes that are
-ignored just after a ring reset, are given in the interface specification.
+``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and have no port budget.
+Inside, each enters its two-flop synchronizers over wires bounded to
+1,176 ps, with no hold check. The views still show setup and hold on both
+pins (against clk_dsp, and for ``rst_ring_n`` also against clk_ring), because
+the timing model leaves out the block's bounds on these paths. The chip's constraints
+should set a false path to these two pins. ``scan_en`` is held by case
+analysis, so neither the constraints nor the views time it (see Scan).
 
 
 Resets
 ------
 
-The two resets are independent and may come in either order. Each must be
-held for the minimum length that the interface specification gives, with
-its clock running. At power-up we expect both resets to be asserted
-together.
+Both resets are asynchronous and active low, and each is synchronized inside
+in its own domain. They are independent and may be released in either order,
+and at power-up we expect both to be asserted together. The rules below are
+those of the Diabase-MLSE interface specification, section Resets.
 
-After ``rst_dsp_n`` the block fetches its settings from the ring before it
-raises ``in_ready``, so clk_ring must run and ``rst_ring_n`` must be high by
-then. A clk_dsp reset alone keeps the ring's settings. A ring reset alone
-returns the ring to its defaults but leaves the detector's settings
-unchanged until the next update, and the traffic continues. Neither reset
-touches the pass-through.
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Low for at least
+     - Condition
+   * - ``rst_dsp_n``
+     - 16 clk_dsp cycles (18.8 ns at 850 MHz)
+     - clk_dsp running
+   * - ``rst_ring_n``
+     - 8 clk_ring cycles (80 ns at 100 MHz)
+     - clk_ring running
+
+A normal start goes as follows:
+
+#. Assert both resets with both clocks running, for at least the lengths
+   above.
+#. Release ``rst_ring_n``. The ring ignores strobes at the first three
+   clk_ring edges after the release and takes them from the fourth.
+#. Shift the partition's settings into the ring and pulse update (see
+   Configuration ring). An update that comes while ``rst_dsp_n`` is still low
+   is taken by the fetch that follows its release.
+#. Release ``rst_dsp_n``. ``in_ready`` rises within 10 clk_ring cycles after
+   the later of the two releases, and traffic may start.
+
+Settings may also be programmed after the start, and they then change in pair
+order. ``in_ready`` waits for the fetch, so clk_ring must run and
+``rst_ring_n`` must be high before the block takes any input.
+
+A clk_dsp reset alone discards the pairs in flight, restarts the stream at
+symbol 0 with the next accepted beat, and keeps the ring's settings.
+``in_ready`` and ``out_valid`` are 0 after the third clk_dsp edge at which
+the synchronizer has sampled the reset, and transfers at the first three of
+those edges still complete at the ports. A ring reset alone returns the ring
+and its shadow to the defaults but leaves the detector's settings and the
+traffic unchanged until the next update. Neither reset touches the pass-through.
+
+
+Configuration ring
+------------------
+
+The partition holds three bytes of the chip's configuration ring on clk_ring.
+The data and both strobes each pass through one register, so ``ring_out``,
+``ring_shift_out`` and ``ring_update_out`` connect to ``ring_in``,
+``ring_shift_in`` and ``ring_update_in`` of the next partition.
+
+.. list-table:: Ring registers
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Content
+   * - reg0
+     - 4
+     - gain, loop shift in bits [3:0]
+   * - reg1
+     - 0
+     - isi_q, signed
+   * - reg2
+     - 0
+     - isi_i, signed
+
+To program the partition, shift isi_i, then isi_q, then gain, one byte at
+each clk_ring edge with ``ring_shift_in`` high, and then pulse
+``ring_update_in``. In a chain the host shifts the last partition's bytes
+first and updates once, and the shifts may come in consecutive cycles or with
+gaps. A shift and an update at the same edge update with the values from
+before that shift.
+
+An update moves the settings to clk_dsp through a handshake that occupies the
+ring side for six clk_ring cycles. An update during a handshake is kept and
+sent afterwards, so the last update always takes effect. The new settings
+apply to the pairs assigned after the capture. All cases are given in the
+Diabase-MLSE interface specification, sections Configuration ring and
+Configuration crossing.
+
+
+Streams
+-------
+
+Both streams use valid and ready on clk_dsp. A beat moves at an edge where
+both are high, and neither ``in_ready`` nor ``out_valid`` depends on the other
+side's signal in the same cycle. Once ``out_valid`` is high, ``out_valid`` and
+``out_dec`` hold until the beat is taken. At the bench workload the block took
+and delivered 10.000 symbols per cycle (run make-signoff-2).
+
+The block does not flush. Up to 43 symbols at the end of a stream that stops
+wait inside until more input arrives, so a source that needs the last
+decisions out sends five more beats and the receiver drops their decisions.
+The interface specification gives no latency from input to output, and none
+was measured at the top.
+
+``pt_out`` is ``pt_in`` of two clk_dsp cycles earlier, through either reset.
+Its 960 flops have no reset, so ``pt_out`` is unknown only in the first two
+cycles after clk_dsp starts.
 
 
 Scan
 ----
 
-The block has 280 scan chains, sixteen per tile and 24 of the top's own,
-numbered as the interface specification gives. Shift runs at 10 ns on both
-clocks with ``scan_en`` high. The flop order inside each chain is set at
-placement and delivered with the netlist.
+Every flop is a scan flop. The block has 280 chains at its pins, sixteen in
+each tile and 24 of the top's own, and holds 71,712 flops in all.
+``scan_in[16 t + c]`` and ``scan_out[16 t + c]`` carry chain c of tile t,
+where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
+``scan_out[256 + c]`` carry top chain c.
 
+.. list-table:: Scan chains (layout of run make-signoff-2)
+   :header-rows: 1
 
-Pass-through
-------------
+   * - Ports
+     - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 255
+     - 16 in each tile
+     - clk_dsp, through the tile's clock gate
+     - 256, or 255 in tile chains 1, 2, 5, 8 and 13
+   * - 256 to 278
+     - top chains 0 to 22
+     - clk_dsp
+     - 268, or 269 in top chain 15 (port 271)
+   * - 279
+     - top chain 23
+     - clk_ring
+     - 91
 
-``pt_out`` is ``pt_in`` delayed by exactly two clk_dsp cycles. The 960 flops
-have no reset, so the bus keeps flowing through either reset of this
-partition. The first register stage sits between tile rows 0 and 1 and the
-second between rows 2 and 3, which keeps the paths from the pins short.
+For shifting, both clocks run at 10 ns and ``scan_en`` is high, which also
+opens the tile clock gates. 269 shift cycles (2.69 us) load all chains.
+Each flop drives the next one's scan input from its inverted output, so the
+polarity along a chain alternates and is taken from the netlist, which holds
+the order. The layout flow also lists each chain with its clock and length in
+``build/LEVEL/scan_chains.txt``.
+
+The scan ports are timed on the clock of their chain, with half its period
+outside the block on each side (see Port timing).
+
+``scan_en`` goes straight to the scan flops and to the tile clock gates. The
+constraints hold it at 0 in the functional mode and at 1 in shift, so nothing
+in the block times it. The chip's test control must let ``scan_en`` settle
+while the clocks are stopped, or time it to the scan flops itself.
 
 
 Power
 -----
 
-The block's supply pins are its M7 power straps, VDD and VSS, running north
-to south. The chip's M8 straps land on them where they cross. We assume M8
-straps running east to west with VDD and VSS alternating every 20 um, so
-each net repeats every 40 um, and the first VDD strap 10 um above the
-block's south edge. The block's IR analysis feeds each rail only at these
-crossings, and it keeps the drop within 1.5% from the M7 pins to the tiles'
-pins, with another 1.5% inside the tiles. A chip grid with a coarser M8
-pitch, or other offsets, needs the block's IR analysis to be run again.
+Power comes from the top bench's workload run, 992 clk_dsp cycles at
+1.178 ns with the input at ten symbols per cycle, at TT on extracted wires.
+The simulation has no cell delays, so glitch power is left out. Each tile
+counts with the 10.68 mW of the tile bench's back-to-back run, in which every
+burst comes as soon as the tile can take it, while at the workload's rate a
+tile is busy about 88% of the time. The tiles' share is therefore on the high side.
+
+.. list-table:: Power at TT, bench workload, in mW (run make-signoff-2)
+   :header-rows: 1
+
+   * - Part
+     - Total
+     - Clock tree
+     - Leakage
+   * - Top's own cells
+     - 22.21
+     - 3.22
+     - 0.066
+   * - One tile
+     - 10.68
+     - 1.61
+     - 0.049
+   * - Sixteen tiles
+     - 170.81
+     - 25.83
+     - 0.79
+   * - Block
+     - 193.02
+     - 29.05
+     - 0.86
+
+The workload used 225.6 nJ in 1,168.6 ns. The clock and leakage sums of the
+block add the top's figures to sixteen times the tile's.
 
 
-Latency
--------
+Hand-off views
+--------------
 
-A decision leaves the block roughly 100 clk_dsp cycles after the beat that
-completes its pair was accepted. This is an estimate from the pipeline
-depths, to be replaced by the figure that the workload run measures. The block does not flush, so the
-decisions of the last pair of a stream that stops stay inside until more
-input arrives.
+``make handoff`` writes the views of each level into
+``build/handoff/mlse_top/`` and ``build/handoff/mlse_tile/`` with a manifest.
+They are the GDS, the abstract LEF, the routed netlist, Liberty and SPEF at
+SS, TT and FF, and one SDC for each mode (func and shift). Each SDC stands
+alone. The constraints count each budget from the clock at a reference
+register near the mean arrival, and the hand-off SDC resolves that to a
+delay from the clock at the port, with the register's late arrival at SS for
+the -max delays and its early arrival at FF for the -min delays, derates
+included. Read the -max delays at SS and the -min delays at FF only. Each
+view is read back in OpenSTA, OpenROAD and KLayout before the manifest is
+written. The top's GDS holds the
+tiles, and its netlist instantiates ``mlse_tile``, whose netlist is in the
+tile's folder. The three SPEF files of a level hold one extraction, because
+one set of RC rules serves all three corners.
 
 
-Open items
-----------
+What was run and what was not
+-----------------------------
 
-- The outline, the pin positions and the cell counts follow from the first
-  synthesis and are fixed at RTL freeze.
-- The assumed M8 pitch and offsets need confirmation from the chip's grid.
-- Timing views, LEF and the scan chain order come with the first routed
-  database.
-- The latency above is an estimate.
+Both levels passed their whole sign-off in run make-signoff-3, and so did our
+own checks: flat timing across all sixteen tiles in both modes, the clock
+check across the levels, the scan flush of all 296 chains (the 280 at the
+top's pins and the tile's 16 on their own), the four-state reset simulation
+of RTL and netlists, the floorplan check, the cell mix and the IR split.
+
+These were not run, or cover only part of the block:
+
+- DRC reads a sample of 10 um windows in each run. Over all draws 71 of the
+  tile's 72 windows and 681 of the top's 1,470 were read, with no marker
+  beyond the rules that stock ASAP7 blocks break too; those markers were not
+  judged.
+- No metal fill is drawn at either level, only filler cells in the rows, and
+  metal density was not checked. Fill added over the block at the chip is not
+  in the SPEF.
+- ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins, and no devices were extracted.
+- The kit has no antenna rules, so none were checked.
+- The IR analysis is static, fed at the assumed M8 crossings (see Power
+  grid). Current density and dynamic drop were not analyzed.
+- The timing views model the functional mode only, and they leave out the
+  bounds on the reset pins. No crosstalk analysis was run.
+- Equivalence of the routed netlists with the RTL was proved with
+  ``scan_en`` at 0. At the top, 160 of 20,884 compare points rest on 20,000
+  random cycles instead of a proof.
+- Scan was checked by flushing all chains in simulation. No test patterns
+  were generated and no fault coverage was measured.
+- The latency from input to output was neither specified nor measured.
+- Three mutants of the top's mutant check survive. Two are equivalent under
+  every input the interface allows. The third makes a traceback end one step
+  early, which only lets some output beats leave one cycle sooner, and the
+  top bench checks content and order but no latency. The tile bench fails on
+  it (the run record Sign-off from a clean checkout, section Tile bench after
+  make-signoff-2).
+- The top's hold at FF is +1.1 ps in sign-off, on the paths from ``pt_in``
+  into the first pass-through stage.
+- The tile's global route leaves 1 track over the layers' 25% reserve, none
+  over full capacity, and detailed routing ends with no violation.
+- The clock, port timing, pin and power tables above have not been redone on
+  the layout of run make-signoff-3.

@@ -124,3 +124,62 @@ cycle 86, expected in pair cycle 87``) and on ``dec_avail`` delayed by one cycle
 did not rise in pair cycle 87``). The top bench cannot carry the same check, because the sign-off
 command's design check allows a bench to read only the design's own pins, so that mutant still
 survives in the top's mutant check.
+
+
+make-signoff-3
+--------------
+
+``make signoff`` from a clean checkout of commit a2922d3, with an empty environment and HOME,
+93 minutes on 15 cores beside the DRC draws below. It carried the die-area goals of the limits,
+the top's pass-through placement (run record layout-top-pass) and the IR feed points at the
+chip's M8 crossings (run record ir-feed). Both levels ended in SIGNOFF PASS, and every own check
+passed, the hand-off read-back included:
+
+::
+
+   SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing setup SS func: pass, worst slack 45.9 ps
+   flat timing hold FF func: pass, worst slack 7.8 ps
+   clock levels: pass at every corner
+   IR SPLIT PASS (0.351 % + 1.436 % = 1.787 %)
+   handoff read-back: 16 passed, 0 failed
+
+===============================  ==============  ==============
+Figure (top)                     make-signoff-2  make-signoff-3
+===============================  ==============  ==============
+Setup at SS                      +44.6 ps        +115.4 ps
+Hold at FF                       +10.6 ps        +1.1 ps
+Clock slew at TT                 58.5 ps         40.9 ps
+IR drop, VDD                     1.011% (1)      1.436%
+Global-route overflow            7 tracks        0
+Placed cells                     44,188          43,478
+Die area                         143,915.1 um2   143,915.1 um2
+===============================  ==============  ==============
+
+(1) Fed over the whole M7 straps; make-signoff-3 feeds them at the M8 crossings.
+
+The top's hold at FF fell to +1.1 ps, on ``pt_in[23]`` into its first-stage flop, because that
+path is now a short drop from the pin. It is met, and flat timing reads +7.8 ps, but the margin is
+thin. The tile's figures are those of make-signoff-2, since its layout is unchanged.
+
+DRC draws
+---------
+
+The sign-off DRC reads a weighted draw of 10 um windows in each run. We ran it again alone
+(``--only drc --seed N``, each with its own ``--out``) on the layouts of make-signoff-3, whose
+DEFs are the same as those of the draws: tile seeds 1 to 16 and top seeds 1 to 4.
+``scripts/drc_coverage.py`` places each run's window clips on the die's grid and counts the
+distinct windows. Every draw passed, with no marker beyond the rules that stock blocks break.
+
+=====  =====================  ============================  ======================
+Level  Runs                   Distinct windows read         Not read
+=====  =====================  ============================  ======================
+tile   make-signoff-3, 1-16   71 of 72                      (8, 0), south-east
+top    make-signoff-3, 1-4    681 of 1,470 (294, 435, 536,  sparse windows along
+                              624, 681 after each run)      the edges
+=====  =====================  ============================  ======================
+
+The draw favours windows with more wires, so the tile's south-east corner window, which holds
+few, was not drawn in seventeen runs, and it stays unread. A top draw took 97 to 170 minutes on
+4 cores, beside other work.

@@ -181,6 +181,49 @@ paths or report lines, the cause and the fix.
      - clean
      - 3,526
      - ``make-signoff.rst``
+   * - layout-top-3 to 6
+     - top
+     - routed database: pass-through bits placed in their columns, stage leaves centred, wide
+       selects padded
+     - 0 (flow +86.9 in layout-top-6)
+     - 0
+     - +10.1 (flow)
+     - 11, 2, 2, 0 tracks
+     -
+     - 6,458 in layout-top-6
+     - ``layout-top-pass.rst``
+   * - ir-feed-40, ir-feed-20
+     - top
+     - power and IR with the chip's M8 crossings as feed points
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ir-feed.rst``
+   * - make-signoff-3
+     - tile, top
+     - ``make signoff`` from a clean checkout of a2922d3: both levels SIGNOFF PASS with the
+       die-area goals, every own check passed
+     - 0 and 0 (+57.8, +115.4)
+     - 0, 0
+     - +8.7, +1.1
+     - 1, 0 tracks
+     - 0, 0 beyond the stock rules
+     - 3,526 and 6,458
+     - ``make-signoff.rst``
+   * - drc-draws
+     - tile, top
+     - sign-off DRC alone with other draws (16 tile seeds, 4 top seeds) on the layouts of
+       make-signoff-3
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in every draw
+     -
+     - ``make-signoff.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

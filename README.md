@@ -12,78 +12,81 @@ The picture is the routed top of run `make-signoff-2`: sixteen tiles in four
 rows, the input stage and window buffer in the west strip, the pass-through
 rows in the channels below rows 0 and 2, and the collector in the channel
 between rows 1 and 2. The routed tile of the same run is in
-[doc/figures/tile_final.png](doc/figures/tile_final.png).
+[doc/figures/tile_final.png](doc/figures/tile_final.png). The top's layout
+has changed since (pass-through bits placed in their columns); its picture
+was not redrawn.
 
 ## Targets
 
-Figures come from run `make-signoff-2`, a `make signoff` from a clean
-checkout of commit 7977795. The later commits change documents, run records
-and the tile bench, which now also checks the cycle in which `dec_avail`
-rises; CI runs the changed bench with its mutant and coverage checks, and
-the tile's sign-off was run again with it (run record make-signoff). The run
-records are in [runs/](runs/runs.rst).
+Figures come from run `make-signoff-3`, a `make signoff` from a clean
+checkout of commit a2922d3. The later commits change documents, the tools
+notes and the recorded figures only. The run records are in
+[runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +57.8 ps, top +44.6 ps, flat +45.9 ps | make-signoff-2 |
-| Hold, FF | slack at least 0 | tile +8.7 ps, top +10.6 ps, flat +8.7 ps | make-signoff-2 |
-| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-2 |
-| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-2 |
-| Tile cells | planned 27,000, at most 54,000 | 21,710 synthesized, 22,981 placed | make-signoff-2 |
-| Top cells of its own | planned 15,000, at most 30,000 (45,000 in the size check) | 33,701 synthesized, 44,188 placed | make-signoff-2 |
-| Whole partition | about 447,000 placed | 411,884 placed | make-signoff-2 |
-| Tile utilization | 56% | 58.6% (cells and taps, after repair) | make-signoff-2 |
-| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | make-signoff-2 |
-| Outline | about 1.2 wide to 1 high | 419.040 x 343.440 um (1.220) | make-signoff-2 |
-| SLVT cells | at most 35% per level | tile 14.3%, top 1.6% | make-signoff-2 |
-| Hold buffers | under 8% of tile cell area | tile 0.92%, top 5.76% | make-signoff-2 |
-| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.351%, top 1.011%, together 1.362% | make-signoff-2 |
-| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 269; all 296 flushed | make-signoff-2 |
-| Port-register clock skew across levels | 5% of the period or 30 ps | at most 14.4 ps (SS), 16.5 ps (FF) | make-signoff-2 |
-| Clock slew | at most 60 ps | tile 37.0 ps, top 58.5 ps | make-signoff-2 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels | make-signoff-2 |
-| Power, bench workload, TT | | 193.0 mW, of which 16 x 10.68 mW in the tiles | make-signoff-2 |
+| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +57.8 ps, top +115.4 ps, flat +45.9 ps | make-signoff-3 |
+| Hold, FF | slack at least 0 | tile +8.7 ps, top +1.1 ps, flat +7.8 ps | make-signoff-3 |
+| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-3 |
+| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-3 |
+| Tile cells | requirements' estimate 27,000; limits' setting 54,000, which the size check reads as the plan and allows 1.5 times | 21,710 synthesized, 22,981 placed | make-signoff-3 |
+| Top cells of its own | requirements' estimate 15,000; limits' setting 30,000 (45,000 allowed by the size check) | 33,701 synthesized, 43,478 placed | make-signoff-3 |
+| Whole partition | about 447,000 placed | 411,174 placed | make-signoff-3 |
+| Outline (die-area goal) | tile at most 6,402 um2, top at most 143,916 um2 | 6,401.2 and 143,915.1 um2 | make-signoff-3 |
+| Tile utilization | 56% | 58.6% (cells and taps, after repair) | make-signoff-3 |
+| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | make-signoff-3 |
+| SLVT cells | at most 35% per level | tile 14.3%, top 1.6% | make-signoff-3 |
+| Hold buffers | under 8% of tile cell area | tile 0.92%, top 6.07% | make-signoff-3 |
+| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.351%, top 1.436% (fed at M8 every 20 um), together 1.787% | make-signoff-3 |
+| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 269; all 296 flushed | make-signoff-3 |
+| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF | make-signoff-3 |
+| Clock slew | at most 60 ps | tile 37.0 ps, top 40.9 ps | make-signoff-3 |
+| Global-route overflow | none over the 25% reserve | tile 1 track, top 0 | make-signoff-3 |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; DRC windows read over all draws: tile 71 of 72, top 681 of 1,470 | make-signoff-3, drc-draws |
+| Power, bench workload, TT | | 191.4 mW, of which 16 x 10.68 mW in the tiles | make-signoff-3 |
 
 ## Status
 
 Both levels are signed off. `make signoff` from a clean checkout of commit
-7977795 (run `make-signoff-2`) rebuilt both levels from the RTL to GDS, ended
-both sign-off runs in SIGNOFF PASS, and passed every check of our own: flat
-timing across all sixteen tiles in both modes, the clock check across the
-levels, the scan flush of all 296 chains, the four-state reset simulation of
-RTL and netlists, the floorplan and layer checks, the cell mix and the IR
-split. The pending list is empty.
+a2922d3 (run `make-signoff-3`) rebuilt both levels from the RTL to GDS, ended
+both sign-off runs in SIGNOFF PASS with the die-area goals, and passed every
+check of our own: flat timing across all sixteen tiles in both modes, the
+clock check across the levels, the scan flush of all 296 chains, the
+four-state reset simulation of RTL and netlists, the floorplan and layer
+checks, the cell mix, the IR split and the read-back of the hand-off views.
+The pending list is empty.
 
-The RTL is frozen at commit fb2b858, the last RTL change, with the die
-outline above (419.040 x 343.440 um, 143,915 um2; tile 84.672 x 75.600 um). A
-later RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 has not been cut. `make release` (the same run with the sign-off
+command's release bars) exists, but its clean-checkout run was started late
+and stopped unfinished, so no release run has been recorded.
+
+The RTL is frozen at commit fb2b858 with the die outline above (419.040 x
+343.440 um; tile 84.672 x 75.600 um).
 
 What is still open or only partly covered:
 
-- DRC reads a sample of 10 um windows, as the sign-off command draws them:
-  294 of the top's 1,470 and 36 of the tile's 72.
+- DRC reads a sample of 10 um windows in each run. Over seventeen tile draws
+  71 of its 72 windows were read (the south-east corner window was never
+  drawn) and over five top draws 681 of 1,470, all without a marker beyond
+  the stock rules (run record make-signoff, section DRC draws).
+- The top's hold at FF is +1.1 ps in sign-off (+7.8 ps in flat timing),
+  on the paths from `pt_in` into the first pass-through stage, which now sit
+  directly below their pins. A hold margin of 20 ps in the flow cost 12% of
+  the top's area in hold buffers and was not kept.
+- The top's IR drop is 1.436% against its 1.5% share with the chip's M8 every
+  20 um for each rail; at 40 um it is 1.719% (run record ir-feed).
+- The tile's global route leaves 1 track over the reserve at one edge, none
+  over full capacity; the tile layout was left unchanged.
 - Three mutants of the top's mutant check survive. Two are equivalent under
   every input that the interface allows. The third makes a traceback report
   its end one step early, which at the top's pins only sends some output
-  beats one cycle sooner, and the top's specification gives no exact latency.
-  The tile bench now checks the cycle in which `dec_avail` rises and fails on
-  that change, but the top bench may read only the top's pins (run record
-  make-signoff).
-- The top's clock slew is 58.5 ps against the limit of 60 ps, at the
-  pass-through's second stage.
-- The top has 7 tracks of global-route overflow against the layers' 25%
-  reserve before detailed routing, none over full capacity; detailed routing
-  is clean.
-- The top's own cells are more than twice the plan's estimate and above its
-  planned 30,000, because of the window buffer's four read ports; sign-off's
-  size check allows 1.5 times and passes.
+  beats one cycle sooner; the tile bench fails on it.
+- The integration notes give clock and port-timing tables from run
+  make-signoff-2, before the top's pass-through placement changed; they
+  have not been redone on make-signoff-3.
 - The collector sits in the channel between rows 1 and 2, not in the east
   strip as the plan drew it (run record place-top-fences).
-- The window length is L = 28, not the L = 32 that comes nearest the tile's
-  estimate (run record synth-sizing).
-- CI took 12 minutes on a fresh clone of commit 122c0d4, with an empty
-  environment and HOME and the machine otherwise idle; the top's mutant
-  check, run beside the tile's flow, sets that time.
+- The window length is L = 28 (design plan, section Size).
 
 ## Testing
 
@@ -99,8 +102,9 @@ and scan targets. `make signoff` rebuilds both levels to GDS, runs the whole
 sign-off of each and then the project's own checks: flat timing across all
 sixteen tiles, clock skew across the levels, the scan flush, the four-state
 reset simulation, the floorplan check, the cell mix and the IR split. It also
-collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in
-`build/handoff`. It takes about 75 minutes on 15 cores, and the top's
+writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, one stand-alone
+SDC per mode) with a manifest in `build/handoff` and reads each back.
+`make release` is the same run with the release bars. It takes about 95 minutes on 15 cores, and the top's
 sign-off run needs the machine to itself.
 
 ## Tools
