@@ -11,18 +11,17 @@ clk_ring at 100 MHz.
 
 The behaviour at the ports is specified in the Diabase-MLSE interface
 specification, and the floorplan and budgets are derived in the Diabase-MLSE
-design plan. Each table names the run that its figures come from. The
-block was last signed off in run make-signoff-3 (the run record Sign-off from
-a clean checkout, section make-signoff-3). The clock, port timing, pin
-capacitance and power tables still come from run make-signoff-2, whose top
-differed only in the placement of the pass-through bits and their clock
-leaves; the outline, the pins and the power grid are the same.
+design plan. Each table names the run that its figures come from. These
+notes describe release 1.0, which was signed off with the release bars in run
+release-1.0 (the run record Release 1.0). Its tables of layout and sign-off
+figures come from that run. Run make-signoff-3, on the same layout, gave the
+same figures.
 
 
 Outline
 -------
 
-.. list-table:: Block outline (run make-signoff-2)
+.. list-table:: Block outline (run release-1.0)
    :header-rows: 1
 
    * - Item
@@ -30,8 +29,8 @@ Outline
    * - Outline
      - 419.040 x 343.440 um (143,915 um2), origin at the south-west corner
    * - Content
-     - 16 tiles in four rows of four, 44,188 placed cells of the top's own,
-       411,884 cells in all
+     - 16 tiles in four rows of four, 43,478 placed cells of the top's own,
+       411,174 cells in all
    * - Layers used inside
      - M1 to M7. The abstract obstructs M1 to M7 over the whole outline.
    * - Layers free over the block
@@ -57,7 +56,7 @@ are 32 nm wide and reach 70 nm in. Within a bus the bits run in ascending
 order from north to south on the west and east edges, and from west to east
 on the north and south edges.
 
-.. list-table:: Signal pins by edge (abstract of run make-signoff-2)
+.. list-table:: Signal pins by edge (abstract of run release-1.0)
    :header-rows: 1
    :widths: 8 6 6 14 20 46
 
@@ -110,11 +109,11 @@ at 0.016 + 0.064 k um. For example ``pt_in[0]`` is at x = 39.248 um and
 ``pt_in[120]`` at x = 135.568 um. Between two groups the gap is 12.352 or
 12.416 um, over the channel between the tile columns.
 
-Most inputs present 0.6 to 0.8 fF at SS. A few present much more, up to
-20.4 fF on ``pt_in``, 16.0 fF on ``ring_shift_in``, 16.7 fF on
-``ring_update_in`` and 24.8 fF on the scan inputs of the tile chains
-(``scan_in[188]``). ``clk_dsp`` presents 4.81 fF and
-``clk_ring`` 2.64 fF. The timing views hold the figure of each pin.
+Most inputs present 0.6 to 0.8 fF at SS. Some present much more, 16.8 fF on
+``ring_shift_in``, 17.6 fF on ``ring_update_in`` and up to 23.4 fF on the
+scan inputs of the tile chains (``scan_in[61]``). ``clk_dsp`` presents
+4.87 fF and ``clk_ring`` 2.96 fF. The timing views hold the figure of each
+pin.
 
 
 Power grid
@@ -125,7 +124,7 @@ The block's supply pins are its M7 straps. They are drawn at a pitch of
 y = 1.071 to 342.369 um. Below them the top's M6 straps (0.288 um wide at
 4.32 um pitch) land on the tiles' M5 supply pins.
 
-.. list-table:: Supply pins (abstract of run make-signoff-2)
+.. list-table:: Supply pins (abstract of run release-1.0)
    :header-rows: 1
 
    * - Net
@@ -149,7 +148,7 @@ feeds each rail only at those crossings, 816 points on VDD and 833 on VSS. At
 40 um for each rail the top's drop was 1.719%, over its share (run record
 ir-feed).
 
-.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run make-signoff-3)
+.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run release-1.0)
    :header-rows: 1
 
    * - Part
@@ -191,13 +190,13 @@ them as unrelated at the pins.
 
 Inside, one tree reaches the top's own registers and the sixteen tile clock
 gates, and each tile's tree starts at its gate. The tiles' registers arrive
-on average at 422.9 ps at SS and 275.3 ps at FF, against 422.0 ps and
-262.8 ps at the top's registers on the tiles' ports (layout). The port
+on average at 422.0 ps at SS and 274.9 ps at FF, against 424.7 ps and
+264.3 ps at the top's registers on the tiles' ports (layout). The port
 budgets are counted from the mean arrival at the registers, so the chip's
 clock should reach the block's pin earlier than the chip's registers by
 that mean.
 
-.. list-table:: Clock arrival from the pin to the registers, in ps (run make-signoff-2)
+.. list-table:: Clock arrival from the pin to the registers, in ps (run release-1.0)
    :header-rows: 1
    :widths: 12 8 18 20 22 20
 
@@ -209,40 +208,40 @@ that mean.
      - Port registers, furthest from the mean (sign-off)
    * - clk_dsp
      - SS
-     - 426.2
-     - 242.7 to 466.0
-     - 384.1 to 426.8
-     - 16.5
+     - 429.5
+     - 241.6 to 470.7
+     - 388.3 to 431.0
+     - 18.5
    * - clk_dsp
      - TT
-     - 326.2
+     - 327.5
      - not reported
-     - 296.0 to 331.6
-     - 13.7
+     - 297.4 to 331.3
+     - 16.1
    * - clk_dsp
      - FF
-     - 268.8
-     - 161.7 to 297.0
-     - 244.0 to 277.5
-     - 14.2
+     - 269.3
+     - 160.7 to 297.6
+     - 242.7 to 277.9
+     - 15.4
    * - clk_ring
      - SS
-     - 145.0
-     - 124.6 to 156.1
-     - 126.0 to 141.0
-     - 7.8
+     - 117.4
+     - 104.2 to 127.1
+     - 103.1 to 112.0
+     - 5.3
    * - clk_ring
      - TT
-     - 108.8
+     - 90.3
      - not reported
-     - 98.3 to 107.6
-     - 3.3
+     - 80.2 to 89.6
+     - 6.5
    * - clk_ring
      - FF
-     - 88.1
-     - 78.8 to 94.8
-     - 81.8 to 88.1
-     - 1.2
+     - 74.9
+     - 65.2 to 82.6
+     - 66.9 to 76.0
+     - 6.6
 
 The three arrival columns are measured differently. The sign-off's mean lies
 midway between the early and the late arrival, averaged over the top's own
@@ -250,10 +249,10 @@ registers of the clock (6,165 on clk_dsp, 91 on clk_ring), with the
 constraints' BUFx2 driving the pin. The layout's range covers every sink of
 the top's tree with the 5% early and late derates. The timing view gives the
 rising edge for a 20 ps slew at the pin, with no driver.
-The spread is taken over 1,192 clk_dsp port registers against a limit of
-58.8 ps (5% of the period), and over 60 clk_ring port registers against
+The spread is taken over 1,191 clk_dsp port registers against a limit of
+58.8 ps (5% of the period), and over 61 clk_ring port registers against
 500 ps. The clock slew at the registers was at most 58.5 ps at TT in run
-make-signoff-2 and is 40.9 ps in run make-signoff-3, against a limit of
+make-signoff-2 and is 40.9 ps in run release-1.0, against a limit of
 60 ps.
 
 
@@ -274,7 +273,7 @@ on the clock and data pins and a 4 fF load. For inputs the table gives setup
 and hold, the worst over the bits of the group and both data edges. For
 outputs it gives the latest and the earliest clock-to-output of the group.
 
-.. list-table:: Port budgets and the timing view at the pins, in ps (run make-signoff-2)
+.. list-table:: Port budgets and the timing view at the pins, in ps (run release-1.0)
    :header-rows: 1
    :widths: 24 8 8 10 10 20 20
 
@@ -290,96 +289,97 @@ outputs it gives the latest and the earliest clock-to-output of the group.
      - clk_dsp
      - 470
      - 470
-     - -35.6 / 320.6
-     - -54.0 / 208.1
+     - -31.5 / 354.1
+     - -35.3 / 213.4
    * - ``in_ready``
      - out
      - clk_dsp
      - 470
      - 470
-     - 643.5 / 611.5
-     - 375.7 / 361.7
+     - 653.6 / 621.5
+     - 380.8 / 370.0
    * - ``out_ready``
      - in
      - clk_dsp
      - 590
      - 590
-     - 59.0 / 223.3
-     - -0.2 / 161.9
+     - -23.8 / 307.6
+     - -28.8 / 195.1
    * - ``out_valid``, ``out_dec``
      - out
      - clk_dsp
      - 590
      - 590
-     - 648.7 / 531.2
-     - 382.4 / 328.5
+     - 614.5 / 552.1
+     - 361.9 / 328.6
    * - ``pt_in``
      - in
      - clk_dsp
      - 530
      - 530
-     - 45.5 / 362.4
-     - -21.9 / 220.6
+     - -153.7 / 352.0
+     - -119.0 / 225.6
    * - ``pt_out``
      - out
      - clk_dsp
      - 530
      - 530
-     - 789.5 / 544.5
-     - 481.3 / 331.8
+     - 649.0 / 552.3
+     - 375.3 / 330.7
    * - ``ring_in``, ``ring_shift_in``, ``ring_update_in``
      - in
      - clk_ring
      - 4,500
      - 4,500
-     - 172.0 / 66.8
-     - 84.3 / 45.1
+     - 163.6 / 30.3
+     - 91.3 / 23.1
    * - ``ring_out``, ``ring_shift_out``, ``ring_update_out``
      - out
      - clk_ring
      - 4,500
      - 4,500
-     - 383.8 / 297.3
-     - 214.1 / 172.8
+     - 306.7 / 274.9
+     - 184.0 / 159.7
    * - ``scan_in[278:0]``
      - in
      - clk_dsp
      - 588
      - 5,000
-     - -20.1 / 310.7
-     - -46.1 / 205.1
+     - -112.9 / 336.4
+     - -76.6 / 216.7
    * - ``scan_in[279]``
      - in
      - clk_ring
      - 5,000
      - 5,000
-     - 8.3 / 57.3
-     - 9.2 / 29.8
+     - 41.9 / 34.7
+     - 13.9 / 22.9
    * - ``scan_out[278:0]``
      - out
      - clk_dsp
      - 588
      - 5,000
-     - 789.8 / 568.9
-     - 489.5 / 348.8
+     - 813.2 / 573.4
+     - 506.2 / 335.9
    * - ``scan_out[279]``
      - out
      - clk_ring
      - 5,000
      - 5,000
-     - 479.9 / 462.6
-     - 283.7 / 269.3
+     - 406.7 / 380.9
+     - 246.4 / 232.2
 
-For example, at SS ``out_ready`` must arrive 59.0 ps before the clk_dsp edge
-at the pin and stay 223.3 ps after it. A negative setup means that the data
-may arrive after the edge at the pin, because the block's registers see that
-edge later.
+For example, at SS ``out_ready`` may arrive up to 23.8 ps after the clk_dsp
+edge at the pin and must stay 307.6 ps after it. A negative setup means that
+the data may arrive after the edge at the pin, because the block's registers
+see that edge later.
 
 The views model the functional mode only, and there is no view of the shift
-mode. In sign-off, shift kept at least 1,019.9 ps of setup slack at SS and
-10.6 ps of hold slack at FF. In the functional mode the worst setup path
-starts at ``out_ready`` and ends in the collector's occupancy count, with
-44.6 ps of slack at SS, and the worst hold slack is 10.6 ps at FF.
+mode. In sign-off, shift kept at least 1,002.4 ps of setup slack at SS and
+1.1 ps of hold slack at FF. In the functional mode the worst setup path lies
+inside the input stage, from ``minus_sine_digits`` to a derotator's
+``sum_quadrature_q``, with 115.4 ps of slack at SS, and the worst hold slack
+is 1.1 ps at FF, from ``pt_in[23]`` into the first pass-through stage.
 
 ``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and have no port budget.
 Inside, each enters its two-flop synchronizers over wires bounded to
@@ -482,7 +482,7 @@ Both streams use valid and ready on clk_dsp. A beat moves at an edge where
 both are high, and neither ``in_ready`` nor ``out_valid`` depends on the other
 side's signal in the same cycle. Once ``out_valid`` is high, ``out_valid`` and
 ``out_dec`` hold until the beat is taken. At the bench workload the block took
-and delivered 10.000 symbols per cycle (run make-signoff-2).
+and delivered 10.000 symbols per cycle (run release-1.0).
 
 The block does not flush. Up to 43 symbols at the end of a stream that stops
 wait inside until more input arrives, so a source that needs the last
@@ -504,7 +504,7 @@ each tile and 24 of the top's own, and holds 71,712 flops in all.
 where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
 ``scan_out[256 + c]`` carry top chain c.
 
-.. list-table:: Scan chains (layout of run make-signoff-2)
+.. list-table:: Scan chains (layout of run release-1.0)
    :header-rows: 1
 
    * - Ports
@@ -550,7 +550,7 @@ counts with the 10.68 mW of the tile bench's back-to-back run, in which every
 burst comes as soon as the tile can take it, while at the workload's rate a
 tile is busy about 88% of the time. The tiles' share is therefore on the high side.
 
-.. list-table:: Power at TT, bench workload, in mW (run make-signoff-2)
+.. list-table:: Power at TT, bench workload, in mW (run release-1.0)
    :header-rows: 1
 
    * - Part
@@ -558,8 +558,8 @@ tile is busy about 88% of the time. The tiles' share is therefore on the high si
      - Clock tree
      - Leakage
    * - Top's own cells
-     - 22.21
-     - 3.22
+     - 20.61
+     - 3.26
      - 0.066
    * - One tile
      - 10.68
@@ -570,11 +570,11 @@ tile is busy about 88% of the time. The tiles' share is therefore on the high si
      - 25.83
      - 0.79
    * - Block
-     - 193.02
-     - 29.05
+     - 191.42
+     - 29.09
      - 0.86
 
-The workload used 225.6 nJ in 1,168.6 ns. The clock and leakage sums of the
+The workload used 223.7 nJ in 1,168.6 ns. The clock and leakage sums of the
 block add the top's figures to sixteen times the tile's.
 
 
@@ -600,11 +600,12 @@ one set of RC rules serves all three corners.
 What was run and what was not
 -----------------------------
 
-Both levels passed their whole sign-off in run make-signoff-3, and so did our
-own checks: flat timing across all sixteen tiles in both modes, the clock
-check across the levels, the scan flush of all 296 chains (the 280 at the
-top's pins and the tile's 16 on their own), the four-state reset simulation
-of RTL and netlists, the floorplan check, the cell mix and the IR split.
+Both levels passed their whole sign-off with the release bars in run
+release-1.0, and so did our own checks: flat timing across all sixteen tiles
+in both modes, the clock check across the levels, the scan flush of all 296
+chains (the 280 at the top's pins and the tile's 16 on their own), the
+four-state reset simulation of RTL and netlists, the floorplan check, the cell
+mix, the IR split and the read-back of the hand-off views.
 
 These were not run, or cover only part of the block:
 
@@ -623,7 +624,7 @@ These were not run, or cover only part of the block:
 - The timing views model the functional mode only, and they leave out the
   bounds on the reset pins. No crosstalk analysis was run.
 - Equivalence of the routed netlists with the RTL was proved with
-  ``scan_en`` at 0. At the top, 160 of 20,884 compare points rest on 20,000
+  ``scan_en`` at 0. At the top, 172 of 20,884 compare points rest on 20,000
   random cycles instead of a proof.
 - Scan was checked by flushing all chains in simulation. No test patterns
   were generated and no fault coverage was measured.
@@ -638,5 +639,3 @@ These were not run, or cover only part of the block:
   into the first pass-through stage.
 - The tile's global route leaves 1 track over the layers' 25% reserve, none
   over full capacity, and detailed routing ends with no violation.
-- The clock, port timing, pin and power tables above have not been redone on
-  the layout of run make-signoff-3.
