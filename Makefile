@@ -205,6 +205,12 @@ supply-points: $(TOP_DIR)/pdn.def
 	python3 scripts/supply_points.py $< --pitch $(CHIP_M8_PITCH) $(addprefix --first ,$(CHIP_M8_FIRST)) \
 	  --out signoff/mlse_top.supply.toml
 
+# README pictures, drawn from the routed layouts and committed
+.PHONY: figures
+figures: $(TOP_DIR)/final.png $(TILE_DIR)/final.png
+	$(IMAGE_SCALE) $(TOP_DIR)/final.png -resize 640x -colors 256 -strip doc/figures/top_final.png
+	$(IMAGE_SCALE) $(TILE_DIR)/final.png -resize 480x -colors 256 -strip doc/figures/tile_final.png
+
 # Static IR drop of both levels together, from the two sign-off runs
 ir-split:
 	python3 scripts/check_ir_split.py $(BUILD)/signoff/mlse_tile/report.json $(BUILD)/signoff/mlse_top/report.json
