@@ -224,6 +224,17 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules in every draw
      -
      - ``make-signoff.rst``
+   * - release-1.0
+     - tile, top
+     - ``make release`` from a clean checkout of c8658fa: both levels SIGNOFF PASS with the
+       release bars, every own check passed, figures equal to make-signoff-3
+     - 0 and 0 (+57.8, +115.4)
+     - 0, 0
+     - +8.7, +1.1
+     - 1, 0 tracks
+     - 0, 0 beyond the stock rules
+     - 3,526 and 6,458
+     - ``release-1.0.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

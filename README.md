@@ -6,59 +6,56 @@ them into overlapping windows of 28 symbols and detects them in sixteen
 identical tiles under one top level, which restores the output order and
 carries a 480-bit bus of a neighbouring partition from north to south.
 
-![Routed top level, run make-signoff-2](doc/figures/top_final.png)
+![Routed top level, run release-1.0](doc/figures/top_final.png)
 
-The picture is the routed top of run `make-signoff-2`: sixteen tiles in four
+The picture is the routed top of run `release-1.0`: sixteen tiles in four
 rows, the input stage and window buffer in the west strip, the pass-through
 rows in the channels below rows 0 and 2, and the collector in the channel
 between rows 1 and 2. The routed tile of the same run is in
-[doc/figures/tile_final.png](doc/figures/tile_final.png). The top's layout
-has changed since (pass-through bits placed in their columns); its picture
-was not redrawn.
+[doc/figures/tile_final.png](doc/figures/tile_final.png). `make figures`
+draws both from a build.
 
 ## Targets
 
-Figures come from run `make-signoff-3`, a `make signoff` from a clean
-checkout of commit a2922d3. The later commits change documents, the tools
-notes and the recorded figures only. The run records are in
+Figures come from run `release-1.0`, the `make release` of release 1.0 from
+a clean checkout of commit c8658fa. Run `make-signoff-3` (commit a2922d3,
+the same layout) gave the same figures. The run records are in
 [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +57.8 ps, top +115.4 ps, flat +45.9 ps | make-signoff-3 |
-| Hold, FF | slack at least 0 | tile +8.7 ps, top +1.1 ps, flat +7.8 ps | make-signoff-3 |
-| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-3 |
-| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-3 |
-| Tile cells | requirements' estimate 27,000; limits' setting 54,000, which the size check reads as the plan and allows 1.5 times | 21,710 synthesized, 22,981 placed | make-signoff-3 |
-| Top cells of its own | requirements' estimate 15,000; limits' setting 30,000 (45,000 allowed by the size check) | 33,701 synthesized, 43,478 placed | make-signoff-3 |
-| Whole partition | about 447,000 placed | 411,174 placed | make-signoff-3 |
-| Outline (die-area goal) | tile at most 6,402 um2, top at most 143,916 um2 | 6,401.2 and 143,915.1 um2 | make-signoff-3 |
-| Tile utilization | 56% | 58.6% (cells and taps, after repair) | make-signoff-3 |
-| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | make-signoff-3 |
-| SLVT cells | at most 35% per level | tile 14.3%, top 1.6% | make-signoff-3 |
-| Hold buffers | under 8% of tile cell area | tile 0.92%, top 6.07% | make-signoff-3 |
-| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.351%, top 1.436% (fed at M8 every 20 um), together 1.787% | make-signoff-3 |
-| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 269; all 296 flushed | make-signoff-3 |
-| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF | make-signoff-3 |
-| Clock slew | at most 60 ps | tile 37.0 ps, top 40.9 ps | make-signoff-3 |
-| Global-route overflow | none over the 25% reserve | tile 1 track, top 0 | make-signoff-3 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; DRC windows read over all draws: tile 71 of 72, top 681 of 1,470 | make-signoff-3, drc-draws |
-| Power, bench workload, TT | | 191.4 mW, of which 16 x 10.68 mW in the tiles | make-signoff-3 |
+| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +57.8 ps, top +115.4 ps, flat +45.9 ps | release-1.0 |
+| Hold, FF | slack at least 0 | tile +8.7 ps, top +1.1 ps, flat +7.8 ps | release-1.0 |
+| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | release-1.0 |
+| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | release-1.0 |
+| Tile cells | requirements' estimate 27,000; limits' setting 54,000, which the size check reads as the plan and allows 1.5 times | 21,710 synthesized, 22,981 placed | release-1.0 |
+| Top cells of its own | requirements' estimate 15,000; limits' setting 30,000 (45,000 allowed by the size check) | 33,701 synthesized, 43,478 placed | release-1.0 |
+| Whole partition | about 447,000 placed | 411,174 placed | release-1.0 |
+| Outline (die-area goal) | tile at most 6,402 um2, top at most 143,916 um2 | 6,401.2 and 143,915.1 um2 | release-1.0 |
+| Tile utilization | 56% | 58.6% (cells and taps, after repair) | release-1.0 |
+| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | release-1.0 |
+| SLVT cells | at most 35% per level | tile 14.3%, top 1.6% | release-1.0 |
+| Hold buffers | under 8% of tile cell area | tile 0.92%, top 6.07% | release-1.0 |
+| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.351%, top 1.436% (fed at M8 every 20 um), together 1.787% | release-1.0 |
+| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 269; all 296 flushed | release-1.0 |
+| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF | release-1.0 |
+| Clock slew | at most 60 ps | tile 37.0 ps, top 40.9 ps | release-1.0 |
+| Global-route overflow | none over the 25% reserve | tile 1 track, top 0 | release-1.0 |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; DRC windows read over all draws: tile 71 of 72, top 681 of 1,470 | release-1.0, drc-draws |
+| Power, bench workload, TT | | 191.4 mW, of which 16 x 10.68 mW in the tiles | release-1.0 |
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of commit
-a2922d3 (run `make-signoff-3`) rebuilt both levels from the RTL to GDS, ended
-both sign-off runs in SIGNOFF PASS with the die-area goals, and passed every
-check of our own: flat timing across all sixteen tiles in both modes, the
-clock check across the levels, the scan flush of all 296 chains, the
-four-state reset simulation of RTL and netlists, the floorplan and layer
-checks, the cell mix, the IR split and the read-back of the hand-off views.
-The pending list is empty.
-
-Release 1.0 has not been cut. `make release` (the same run with the sign-off
-command's release bars) exists, but its clean-checkout run was started late
-and stopped unfinished, so no release run has been recorded.
+Release 1.0 is commit c8658fa (tag `release-1.0`). One `make release` from a
+clean checkout of that commit (run `release-1.0`, 64 minutes) rebuilt both
+levels from the RTL to GDS and ended in SIGNOFF PASS for `mlse_tile` and
+`mlse_top` under the sign-off command's release bars, with the die-area
+goals, the recorded figures and an empty pending list. Every check of our
+own passed: flat timing across all sixteen tiles in both modes, the clock
+check across the levels, the scan flush of all 296 chains, the four-state
+reset simulation of RTL and netlists, the floorplan and layer checks, the
+cell mix, the IR split and the read-back of the hand-off views. The run
+record is [runs/release-1.0.rst](runs/release-1.0.rst).
 
 The RTL is frozen at commit fb2b858 with the die outline above (419.040 x
 343.440 um; tile 84.672 x 75.600 um).
@@ -81,9 +78,6 @@ What is still open or only partly covered:
   every input that the interface allows. The third makes a traceback report
   its end one step early, which at the top's pins only sends some output
   beats one cycle sooner; the tile bench fails on it.
-- The integration notes give clock and port-timing tables from run
-  make-signoff-2, before the top's pass-through placement changed; they
-  have not been redone on make-signoff-3.
 - The collector sits in the channel between rows 1 and 2, not in the east
   strip as the plan drew it (run record place-top-fences).
 - The window length is L = 28 (design plan, section Size).
@@ -104,8 +98,8 @@ sixteen tiles, clock skew across the levels, the scan flush, the four-state
 reset simulation, the floorplan check, the cell mix and the IR split. It also
 writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, one stand-alone
 SDC per mode) with a manifest in `build/handoff` and reads each back.
-`make release` is the same run with the release bars. It takes about 95 minutes on 15 cores, and the top's
-sign-off run needs the machine to itself.
+`make release` is the same run with the release bars. It took 64 minutes
+on 15 cores for release 1.0, with the machine to itself.
 
 ## Tools
 
