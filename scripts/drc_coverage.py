@@ -6,6 +6,7 @@ import argparse
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -34,10 +35,31 @@ def window_of(path, columns, lines, width, height):
     return column, line
 
 
+def block_boxes(def_path, master, size):
+    """Outlines, in um, of the placed instances of one master in a DEF."""
+    text = open(def_path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit(f"{def_path}: no UNITS DISTANCE")
+    scale = float(units.group(1))
+    boxes = []
+    pattern = r"-\s+\S+\s+" + re.escape(master) + r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+    for x, y, orient in re.findall(pattern, text):
+        width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+        left, bottom = int(x) / scale, int(y) / scale
+        boxes.append((left, bottom, left + width, bottom + height))
+    if not boxes:
+        sys.exit(f"{def_path}: no placed instance of {master}")
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, required=True, help="die width, um")
     parser.add_argument("--height", type=float, required=True, help="die height, um")
+    parser.add_argument("--def", dest="def_path", help="placed DEF, to sort unread windows by block")
+    parser.add_argument("--block", help="master of the hardened blocks in that DEF")
+    parser.add_argument("--block-size", type=float, nargs=2, metavar=("W", "H"), help="block outline, um")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with drc/window*.gds")
     args = parser.parse_args()
 
@@ -57,6 +79,24 @@ def main():
     missing = sorted(set((c, l) for c in range(columns) for l in range(lines)) - seen)
     if missing:
         print("not read: " + " ".join(f"({c},{l})" for c, l in missing))
+
+    # Unread windows that lie wholly inside a block hold only the level's wires over it
+    if args.def_path:
+        if not (args.block and args.block_size):
+            sys.exit("--def needs --block and --block-size")
+        boxes = block_boxes(args.def_path, args.block, args.block_size)
+        step_x, step_y = args.width / columns, args.height / lines
+
+        def inside(window):
+            column, line = window
+            x0, y0, x1, y1 = column * step_x, line * step_y, (column + 1) * step_x, (line + 1) * step_y
+            return any(x0 >= bx0 and y0 >= by0 and x1 <= bx1 and y1 <= by1 for bx0, by0, bx1, by1 in boxes)
+
+        within = [window for window in missing if inside(window)]
+        elsewhere = [window for window in missing if not inside(window)]
+        total = sum(inside((c, l)) for c in range(columns) for l in range(lines))
+        print(f"not read, wholly inside {len(boxes)} {args.block}: {len(within)} of {total} such windows")
+        print(f"not read, elsewhere: {len(elsewhere)}")
 
 
 if __name__ == "__main__":
