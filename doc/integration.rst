@@ -609,10 +609,11 @@ mix, the IR split and the read-back of the hand-off views.
 
 These were not run, or cover only part of the block:
 
-- DRC reads a sample of 10 um windows in each run. Over all draws 71 of the
-  tile's 72 windows and 681 of the top's 1,470 were read, with no marker
-  beyond the rules that stock ASAP7 blocks break too; those markers were not
-  judged.
+- DRC reads a sample of 10 um windows in each run. Over all draws every one
+  of the tile's 72 windows and 970 of the top's 1,470 were read, with no
+  marker beyond the rules that stock ASAP7 blocks break too, and those
+  markers were not judged. Of the top's unread windows, 408 lie over the
+  tiles and 92 in the top's own strips and channels.
 - No metal fill is drawn at either level, only filler cells in the rows, and
   metal density was not checked. Fill added over the block at the chip is not
   in the SPEF.

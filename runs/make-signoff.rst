@@ -183,3 +183,6 @@ top    make-signoff-3, 1-4    681 of 1,470 (294, 435, 536,  sparse windows along
 The draw favours windows with more wires, so the tile's south-east corner window, which holds
 few, was not drawn in seventeen runs, and it stays unread. A top draw took 97 to 170 minutes on
 4 cores, beside other work.
+
+Tile seed 18 later drew that window, and more top draws followed on the layout of release 1.0,
+which has the same DEFs (run record Release 1.0, section DRC draws).

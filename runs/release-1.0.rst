@@ -80,7 +80,40 @@ mlse_top.lef       c4662954b580d7aa7e48013b1c8998fa037330d54f2211128959b26dc12b4
 mlse_top.v         be7d92b40ab08d9995817ff868ab9ad23a4430422d26ba85dde2012b638d212e
 =================  ================================================================
 
-What the release leaves open is listed in the README's status. In short, the DRC deck read 36
-of the tile's 72 windows and 294 of the top's 1,470 in this run (the same default draw as
-make-signoff-3), the top's hold at FF is +1.1 ps, the top's IR drop is 1.436% against 1.5%, and
-three mutants of the top's mutant check survive.
+DRC draws
+---------
+
+In this run the DRC deck read 36 of the tile's 72 windows and 294 of the top's 1,470, the same
+default draw as in make-signoff-3. The sign-off DRC was run alone with other draws
+(``--only drc --seed N``, each with its own ``--out``): tile seeds 1 to 18 and top seeds 1 to 4
+on the layout of make-signoff-3 (the run record Sign-off from a clean checkout, section DRC
+draws), and top seeds 5 to 10 on the release layout, with four or five cores each. The DEFs of
+both layouts are the same. ``scripts/drc_coverage.py`` counts the distinct windows read. Every draw
+passed, with no marker beyond the rules that stock blocks break (9,615 to 10,319 such markers
+in 7 rules at the tile, 135,265 to 136,979 in 13 rules at the top)::
+
+   tile: windows read: 72 of 72
+   top:  windows read: 970 of 1470
+         not read, wholly inside 16 mlse_tile: 408 of 806 such windows
+         not read, elsewhere: 92
+
+=====  ==========================  ==================  ====================================
+Level  Draws                       Windows read        Not read
+=====  ==========================  ==================  ====================================
+tile   default, seeds 1-18         72 of 72            none
+top    default, seeds 1-10         970 of 1,470        408 over the tiles, 92 in the strips
+                                                       and channels of the top
+=====  ==========================  ==================  ====================================
+
+After each top draw the count was 294, 435, 536, 624, 681, 745, 801, 847, 890, 929 and 970, so
+each new draw now adds about 40 windows. The draw favours windows with many shapes. The
+unread windows over the tiles hold only the top's wires and vias above the tile's M5, while the
+tile's own cells and wires there were read in the tile's draws. A top draw took 71 to 75
+minutes on four or five cores.
+
+Open items
+----------
+
+What the release leaves open is listed in the README's status. In short, DRC has read 970 of
+the top's 1,470 windows over all draws, the top's hold at FF is +1.1 ps, the top's IR drop is
+1.436% against 1.5%, and three mutants of the top's mutant check survive.

@@ -235,6 +235,17 @@ paths or report lines, the cause and the fix.
      - 0, 0 beyond the stock rules
      - 3,526 and 6,458
      - ``release-1.0.rst``
+   * - drc-draws-2
+     - tile, top
+     - sign-off DRC alone with top seeds 5 to 10 on the release layout; with the earlier draws
+       the tile's 72 of 72 windows and the top's 970 of 1,470 have been read
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in every draw
+     -
+     - ``release-1.0.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -41,7 +41,7 @@ the same layout) gave the same figures. The run records are in
 | Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF | release-1.0 |
 | Clock slew | at most 60 ps | tile 37.0 ps, top 40.9 ps | release-1.0 |
 | Global-route overflow | none over the 25% reserve | tile 1 track, top 0 | release-1.0 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; DRC windows read over all draws: tile 71 of 72, top 681 of 1,470 | release-1.0, drc-draws |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; DRC windows read over all draws: tile 72 of 72, top 970 of 1,470 | release-1.0 |
 | Power, bench workload, TT | | 191.4 mW, of which 16 x 10.68 mW in the tiles | release-1.0 |
 
 ## Status
@@ -62,10 +62,11 @@ The RTL is frozen at commit fb2b858 with the die outline above (419.040 x
 
 What is still open or only partly covered:
 
-- DRC reads a sample of 10 um windows in each run. Over seventeen tile draws
-  71 of its 72 windows were read (the south-east corner window was never
-  drawn) and over five top draws 681 of 1,470, all without a marker beyond
-  the stock rules (run record make-signoff, section DRC draws).
+- DRC reads a sample of 10 um windows in each run. Over nineteen tile draws
+  all 72 of its windows were read, and over eleven top draws 970 of 1,470,
+  all without a marker beyond the stock rules. Of the 500 top windows not
+  read, 408 lie over the tiles and 92 in the top's strips and channels (run
+  record Release 1.0, section DRC draws).
 - The top's hold at FF is +1.1 ps in sign-off (+7.8 ps in flat timing),
   on the paths from `pt_in` into the first pass-through stage, which now sit
   directly below their pins. A hold margin of 20 ps in the flow cost 12% of
