@@ -205,6 +205,20 @@ supply-points: $(TOP_DIR)/pdn.def
 	python3 scripts/supply_points.py $< --pitch $(CHIP_M8_PITCH) $(addprefix --first ,$(CHIP_M8_FIRST)) \
 	  --out signoff/mlse_top.supply.toml
 
+# Power by unit at both levels, from the sign-off runs' per-instance power
+POWER_UNITS_DIR := $(BUILD)/power_by_unit
+
+.PHONY: power-by-unit
+power-by-unit:
+	@mkdir -p $(POWER_UNITS_DIR)
+	python3 scripts/power_by_unit.py --instances $(BUILD)/signoff/mlse_tile/power/instances.tsv \
+	  --netlist $(TILE_DIR)/final.v --report $(BUILD)/signoff/mlse_tile/report.json \
+	  --tsv $(POWER_UNITS_DIR)/mlse_tile.tsv | tee $(POWER_UNITS_DIR)/mlse_tile.txt
+	python3 scripts/power_by_unit.py --instances $(BUILD)/signoff/mlse_top/power/instances.tsv \
+	  --netlist $(TOP_DIR)/final.v --lef $(TILE_LEF) --report $(BUILD)/signoff/mlse_top/report.json \
+	  --tile-report $(BUILD)/signoff/mlse_tile/report.json \
+	  --tsv $(POWER_UNITS_DIR)/mlse_top.tsv | tee $(POWER_UNITS_DIR)/mlse_top.txt
+
 # README pictures, drawn from the routed layouts and committed
 .PHONY: figures
 figures: $(TOP_DIR)/final.png $(TILE_DIR)/final.png

@@ -246,6 +246,18 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules in every draw
      -
      - ``release-1.0.rst``
+   * - power-1.0
+     - tile, top
+     - sign-off power alone on the release 1.0 layout rebuilt from f5cb96f, summed by unit:
+       tile 10.68 mW, of which the two register files 3.08; top 191.42 mW, of which the window
+       buffer 5.07
+     -
+     -
+     -
+     -
+     -
+     - 3,526 and 6,458
+     - ``power-1.0.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.
