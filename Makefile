@@ -252,7 +252,7 @@ exit $$failed
 endef
 
 bench:
-	$(call run_benches,mlse_tile,)
+	$(call run_benches,mlse_tile,$(wildcard tb/models/*.sv))
 	$(call run_benches,mlse_top,$(wildcard tb/models/*.sv))
 
 # Sign-off

@@ -141,6 +141,7 @@ module mlse_tile
 
   tile_sample_rf u_sample_rf (
     .clk           (clk_dsp),
+    .scan_en       (scan_en),
     .write_enable  (sample_write_enable),
     .write_address (sample_write_address),
     .write_data    (sample_write_data),
@@ -218,6 +219,7 @@ module mlse_tile
     .clk           (clk_dsp),
     .reset         (reset),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_enable  (decision_write),
     .write_bank    (decision_bank),
     .write_address (decision_address),

@@ -2,13 +2,15 @@
 //
 // The running pair writes one bank through a registered write port, entry 2*symbol+slot. The two
 // tracebacks read the other bank, each through its own read port with a registered output, so a
-// traceback step sees only the word it asked for one cycle earlier.
+// traceback step sees only the word it asked for one cycle earlier. Each entry has its own clock
+// gate, opened by the registered write port alone, so an entry's flops are clocked once a pair.
 module tile_decision_rf
   import mlse_pkg::*;
 (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // write port
   input  logic                   write_enable,
@@ -47,11 +49,21 @@ module tile_decision_rf
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar e = 0; e < DEC_ENTRIES; e++) begin : g_entry
-      always_ff @(posedge clk) begin
-        if (write_enable_q && write_bank_q == 1'(b) && write_address_q == 6'(e)) begin
-          entries[b][e] <= write_data_q;
-        end
+      logic entry_clk;
+      logic [15:0] entry_q;
+
+      mlse_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_enable_q && write_bank_q == 1'(b) && write_address_q == 6'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= write_data_q;
       end
+
+      assign entries[b][e] = entry_q;
     end
   end
 

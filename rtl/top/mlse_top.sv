@@ -155,6 +155,7 @@ module mlse_top
 
   mlse_window_buffer u_window_buffer (
     .clk_dsp        (clk_dsp),
+    .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_slot     (write_position[SLOT_BITS+1:2]),
     .write_odd      (write_position[1]),

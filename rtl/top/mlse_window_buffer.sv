@@ -9,6 +9,7 @@ module mlse_window_buffer
   import mlse_top_pkg::*;
 (
   input  logic                                    clk_dsp,
+  input  logic                                    scan_en,
   input  logic                                    write_valid,
   input  logic [SLOT_BITS-1:0]                    write_slot,
   input  logic                                    write_odd,
@@ -78,13 +79,23 @@ module mlse_window_buffer
   end
 
   // array
-  always_ff @(posedge clk_dsp) begin
-    for (int slot = 0; slot < BUFFER_CHUNKS; slot++) begin
-      for (int half = 0; half < 2; half++) begin
-        if (half_write[slot][half]) begin
-          chunk_store[slot][HALF_BITS*half +: HALF_BITS] <= half_data[slot][half];
-        end
+  for (genvar slot = 0; slot < BUFFER_CHUNKS; slot++) begin : g_chunk
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic half_clk;
+      logic [HALF_BITS-1:0] half_q;
+
+      mlse_clock_gate u_gate (
+        .clk         (clk_dsp),
+        .enable      (half_write[slot][half]),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        half_q <= half_data[slot][half];
       end
+
+      assign chunk_store[slot][HALF_BITS*half +: HALF_BITS] = half_q;
     end
   end
 
