@@ -18,6 +18,7 @@ SIGNOFF := signoff
 SYNTH_SLVT_MAX_PERCENT := 35
 
 include tools/tools.mk
+include tools/module_equivalence.mk
 
 .PHONY: all cases bench synth-tile synth-top libs ci ci-top ci-tile ir-split handoff signoff early early-tile early-top \
   signoff-quick equivalence-tile check-placed-tile check-placed-top FORCE
@@ -94,8 +95,9 @@ synth-top: $(TOP_NETLIST)
 # Layout stages, from the floorplan to the hand-off views, and the project's own checks
 -include flow/layout.mk
 -include scripts/checks.mk
+-include scripts/module_equivalence.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
-  clock-levels ir-split
+  clock-levels ir-split module-equivalence
 
 # Hand-off views of both levels
 # Each level's folder gets its GDS, LEF abstract, final netlist, Liberty and SPEF at each corner,
