@@ -4,6 +4,13 @@
 set tile_utilization 0.56
 set die_aspect 1.2
 
+# The tile's outline was fixed at RTL freeze, from the cell area at that
+# utilization, and the die and every pin follow from it. A later netlist keeps
+# the outline, and only the tile's core is sized again, by the margin between
+# the core and the tile's edge, in steps of the tile grid's height.
+set tile_width 84.672
+set tile_height 75.600
+
 # Every port but the clocks gets a buffer beside its pin, and the tile's core
 # is sized with them.
 set port_buffer_cell BUFx2_ASAP7_75t_L
@@ -30,6 +37,7 @@ set top_margin_y 4.32
 
 # tile core margin and the halo around each tile at the top
 set tile_core_margin 1.08
+set margin_step 1.08
 set tile_halo 1.08
 
 # Pass-through registers by stage, as patterns of their flat cell names

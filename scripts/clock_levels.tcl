@@ -27,22 +27,51 @@ proc spread {values} {
 }
 
 # Registers
+# The register files and the window buffer sit behind clock gates of their
+# own; their registers are told apart by name.
+set gated_patterns [list {*.g_entry\[*\].entry_q*} {u_window_buffer.g_chunk\[*\].g_half\[*\].half_q*}]
 set register_latency {}
 set level_latencies {}
+set group_latencies {}
 foreach pin [all_registers -clock_pins -rise_clock $clock] {
   set value [latency $pin]
-  dict set register_latency [get_full_name [get_cells -of_objects $pin]] $value
-  dict lappend level_latencies [level_of $pin] $value
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set level [level_of $pin]
+  set local [string map {\\ ""} [expr {$level eq "top" ? $name : [string range $name [string length $level/] end]}]]
+  set group ungated
+  foreach pattern $gated_patterns {
+    if {[string match $pattern $local]} {
+      set group gated
+    }
+  }
+  dict set register_latency $name $value
+  dict lappend level_latencies $level $value
+  dict lappend group_latencies "$level $group" $value
 }
 if {![dict exists $level_latencies top]} {
   puts "clock levels: no top register on $clock"
   exit 1
+}
+foreach level [concat top $tiles] {
+  if {![dict exists $group_latencies "$level gated"] || ![dict exists $group_latencies "$level ungated"]} {
+    puts "clock levels: $level lacks gated or ungated registers on $clock"
+    exit 1
+  }
+}
+
+proc group_line {label level} {
+  global group_latencies
+  foreach group {ungated gated} {
+    set values [dict get $group_latencies "$level $group"]
+    puts [format "%-24s %9d %9.1f %9.1f %9.1f" "$label $group" [llength $values] {*}[spread $values]]
+  }
 }
 
 puts "insertion delay of $clock at $corner (ps)"
 puts [format "%-24s %9s %9s %9s %9s" "" registers least mean most]
 puts [format "%-24s %9d %9.1f %9.1f %9.1f" "top registers" [llength [dict get $level_latencies top]] \
   {*}[spread [dict get $level_latencies top]]]
+group_line "  top" top
 foreach tile $tiles {
   set gates {}
   foreach cell [get_fanin -to [get_pins $tile/$clock] -only_cells] {
@@ -62,6 +91,7 @@ foreach tile $tiles {
   }
   puts [format "%-24s %9d %9.1f %9.1f %9.1f" "$tile registers" [llength [dict get $level_latencies $tile]] \
     {*}[spread [dict get $level_latencies $tile]]]
+  group_line "  [string range $tile 7 end]" $tile
 }
 
 # Port registers

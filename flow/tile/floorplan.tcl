@@ -28,40 +28,22 @@ set buffered_ports [expr {[llength [get_ports *]] - [llength [get_ports clk_dsp]
 set cell_area [expr {$cell_area + $buffered_ports * double([$port_buffer getWidth]) * [$port_buffer getHeight] / $dbu / $dbu}]
 set core_area [expr {$cell_area / $tile_utilization}]
 
-# Outline
-# Four rows of four tiles with the strips and channels make the die. For a die
-# of aspect R and a tile core of area A, the core width w solves
-# 4 w^2 + b w - 4 R A = 0, where b holds the fixed widths less R times the
-# fixed heights.
+# Outline and core
+# The outline is fixed. The core takes the widest margin, on the grid, that
+# still leaves it the cell area at the planned utilization.
 set margin $tile_core_margin
-set fixed [expr {$west_strip + $east_strip + 3 * $channel_x + 8 * $margin
-                 - $die_aspect * (2 * $top_margin_y + 3 * $channel_y + 8 * $margin)}]
-set core_width [expr {(-$fixed + sqrt($fixed * $fixed + 64.0 * $die_aspect * $core_area)) / 8.0}]
-
-# The height takes the coarse tile grid step below or above, whichever gives
-# the die aspect nearer the plan once the finer width makes up the core area.
-set best_error 1e9
-set exact_height [expr {($core_area / $core_width + 2 * $margin) / $tile_grid_y}]
-foreach steps [list [expr {floor($exact_height)}] [expr {ceil($exact_height)}]] {
-  set height [expr {$steps * $tile_grid_y}]
-  set width [expr {ceil(($core_area / ($height - 2 * $margin) + 2 * $margin) / $tile_grid_x) * $tile_grid_x}]
-  set die_width [expr {$west_strip + $east_strip + 4 * $width + 3 * $channel_x}]
-  set die_height [expr {2 * $top_margin_y + 4 * $height + 3 * $channel_y}]
-  set error [expr {abs($die_width / $die_height - $die_aspect)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set tile_width $width
-    set tile_height $height
-  }
+set core_margin $margin
+while {($tile_width - 2 * ($core_margin + $margin_step)) * ($tile_height - 2 * ($core_margin + $margin_step)) >= $core_area} {
+  set core_margin [expr {$core_margin + $margin_step}]
 }
 set die_width [expr {$west_strip + $east_strip + 4 * $tile_width + 3 * $channel_x}]
 set die_height [expr {2 * $top_margin_y + 4 * $tile_height + 3 * $channel_y}]
-puts [format "tile outline: cells %.1f um2, tile %.3f x %.3f um, top die %.2f x %.2f um (aspect %.3f)" \
-  $cell_area $tile_width $tile_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "tile outline: cells %.1f um2, tile %.3f x %.3f um, core margin %.2f um, top die %.2f x %.2f um (aspect %.3f)" \
+  $cell_area $tile_width $tile_height $core_margin $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $tile_width $tile_height] \
-  -core_area [list $margin $margin [expr {$tile_width - $margin}] [expr {$tile_height - $margin}]]
+  -core_area [list $core_margin $core_margin [expr {$tile_width - $core_margin}] [expr {$tile_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-$tile_top_layer -clock M2-$tile_top_layer
 

@@ -24,17 +24,29 @@ set dbu [$block getDbUnitsPerMicron]
 # sixteen gates, each gets a tree of its own, and the two are matched by hand.
 set port_box [[$block findBTerm clk_dsp] getBBox]
 set root_location [list 1.5 [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]]
+
+# The tiles' gates are picked by instance. The window buffer's own gates
+# stay with the top's registers, or its 3,072 flops would take the tile
+# trunk's latency and move the mean arrival that the port budgets count from.
 set register_pins {}
 set gate_pins {}
+set register_gates {}
 foreach pin [get_pins -of_objects [get_nets clk_dsp]] {
   if {[get_property $pin direction] ne "input"} {
     continue
   }
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match u_tile_gate_* [get_full_name $cell]]} {
     lappend gate_pins $pin
   } else {
     lappend register_pins $pin
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend register_gates [sta::sta_to_db_inst $cell]
+    }
   }
+}
+if {[llength $gate_pins] != 16} {
+  error "cts: [llength $gate_pins] tile clock gates on clk_dsp, not 16"
 }
 proc clock_root {pins location name} {
   global block clock_root_buffer
@@ -48,6 +60,18 @@ set register_root [clock_root $register_pins $root_location register_clock]
 set gate_root [clock_root $gate_pins $root_location gate_clock]
 set register_net [[$register_root findITerm Y] getNet]
 set gate_net [[$gate_root findITerm Y] getNet]
+
+# Gated branches
+# Built on their own first: the register tree then stands each gate early by
+# the time behind it. Built in one run with the rest, the window buffer's
+# flops came 84 ps after the other registers at SS, and the mean arrival that
+# the port budgets count from moved 42 ps.
+set gated_nets {}
+foreach gate $register_gates {
+  lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+puts "cts top register gates: [llength $register_gates]"
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers {*}[hook_options top_clock_tree]
 
 clock_tree_synthesis -clk_nets [list [$register_net getName] [$gate_net getName] clk_ring] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[hook_options top_clock_tree]
