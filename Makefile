@@ -207,6 +207,13 @@ supply-points: $(TOP_DIR)/pdn.def
 	python3 scripts/supply_points.py $< --pitch $(CHIP_M8_PITCH) $(addprefix --first ,$(CHIP_M8_FIRST)) \
 	  --out signoff/mlse_top.supply.toml
 
+# The same points with the chip's M8 every 40 um for each rail, for an IR reading at the wider
+# pitch: signoff run signoff/mlse_top.toml --only ir -D supply=_m8_40um
+.PHONY: supply-points-40
+supply-points-40: $(TOP_DIR)/pdn.def
+	python3 scripts/supply_points.py $< --pitch 40 --first VDD=5 --first VSS=25 \
+	  --out signoff/mlse_top.supply_m8_40um.toml
+
 # Power by unit at both levels, from the sign-off runs' per-instance power
 POWER_UNITS_DIR := $(BUILD)/power_by_unit
 

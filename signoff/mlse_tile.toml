@@ -41,3 +41,9 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 what = "unread_input"
 names = ["win_cfg[20]", "win_cfg[21]", "win_cfg[22]", "win_cfg[23]"]
 reason = "the loop shift is gain[3:0]; the specification ignores the upper four bits of the gain byte, which the top still sends whole"
+
+# Power recovery of release 1.1: the tile on the bench workload at TT, as release 1.0's power by
+# unit predicts it with the register files gated
+[[goal]]
+figure = "power_mw"
+max = 7.9

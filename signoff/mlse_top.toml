@@ -1,6 +1,10 @@
-# The supply file holds the feed points of the chip's M8 straps (make supply-points)
-include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.supply.toml"]
+# The supply file holds the feed points of the chip's M8 straps (make supply-points). With
+# -D supply=_m8_40um it holds those of M8 every 40 um for each rail (make supply-points-40).
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.supply$supply.toml"]
 design = "designs/mlse_top.json"
+
+[vars]
+supply = ""
 
 [files]
 synth = "build/mlse_top/synth.v"
@@ -105,3 +109,8 @@ name = "mlse_tile"
 lef = "build/mlse_tile/mlse_tile.lef"
 gds = "build/mlse_tile/final.gds"
 lib = { slow = "build/mlse_tile/mlse_tile_SS.lib", typical = "build/mlse_tile/mlse_tile_TT.lib", fast = "build/mlse_tile/mlse_tile_FF.lib" }
+
+# Power recovery of release 1.1: the block on the bench workload at TT
+[[goal]]
+figure = "power_mw"
+max = 153.0
