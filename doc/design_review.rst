@@ -169,3 +169,72 @@ Second review
      - Every reset run of the top bench (test=reset_dsp, reset_ring,
        reset_order and reset_both) drives live pass-through data and checks
        ``pt_out`` throughout.
+
+Review of the power recovery of release 1.1
+-------------------------------------------
+
+Release 1.1 gates the clocks of the tile's register files and of the top's
+window buffer, with the benches and their vectors kept as released. The plan
+of that change was reviewed in the same way, against the requirements, the
+plan and the released sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Window buffer gate per chunk. A beat writes half chunks, so the beat
+       that writes the upper half of a chunk would also load its lower half,
+       and symbols 8 and 9 of every even beat would be lost.
+     - serious
+     - One gate per half chunk (128 gates of 24 flops), each the only write
+       enable of its half.
+     - Top bench on the RTL and on both netlists (sign-off bench and gatesim).
+       The window buffer proved equal to its release 1.0 version and
+       compared with it over 300,000 random cycles (make
+       module-equivalence).
+   * - R2
+     - Gates on the tiles' root. The top's tree sent every clock gate pin to
+       the gate root that is matched to the tiles, so the window buffer's
+       3,072 flops, half of the top's, would take the tile trunk's latency
+       and move the mean arrival that the port budgets count from. pt_in hold
+       at FF was +1.1 ps.
+     - serious
+     - The tile gates are picked by instance, and the window buffer's gates
+       hang from the register root. Their own trees are built first, so that
+       the register tree counts the time behind them.
+     - Arrivals of the gated and ungated registers at SS, TT and FF from
+       make clock-levels, the shift of the mean, and pt_in hold at FF, in the
+       release 1.1 run record. Sign-off slack and clocks at the top, and the
+       cross-level check.
+   * - R3
+     - Gated port registers. ``dec_data`` would keep its last word while
+       ``dec_valid`` is low, miss its reset, and move a leaf that the 30 ps
+       cross-level skew holds.
+     - serious
+     - Port registers stay on the ungated tree. Only file entries and window
+       buffer halves, which have no reset, are gated.
+     - Tile bench (test=hold, test=reset, test=gated), sign-off clocks check
+       at both levels and make clock-levels.
+   * - R4
+     - Write condition behind a gate. If the gated process kept its own
+       write condition, a mutant that holds a gate's enable at 1 would only
+       change power, and the locked benches could not catch it.
+     - serious
+     - The gate is the only write enable of its group; the gated flops load
+       their data on every gated edge.
+     - Sign-off mutant check at both levels.
+   * - R5
+     - Latency. The top bench checks content and order, not latency, so a
+       module that delivers a beat a cycle early or late would pass.
+     - serious
+     - Each changed module is held to its release 1.0 version.
+     - make module-equivalence: a proof with the gates read as enables, and a
+       comparison of every output in every cycle in both simulators, seen to
+       fail on a planted difference in each module
+       (make module-equivalence-selftest).

@@ -118,6 +118,13 @@ chunk of its burst has been read. Chunk -1 (stream symbols -4 to -1, the
 warm-up of window 0) is forced to zero by logic, because the buffer has no
 reset and its storage holds stale values after a reset.
 
+A beat lands on three consecutive chunks and starts at chunk offset 0 or 2,
+so it writes five half chunks. Each half chunk (two samples, 24 flops) has its
+own clock gate, and the gate is the half's only write enable, so a beat clocks
+120 of the 3,072 flops. The gate's enable is a short decode of the input
+stage's registered write position. A gate per chunk would not do, because the
+beat that writes the upper half of a chunk would also load the lower half.
+
 The depth follows from the burst timing. In steady state a pair becomes
 complete every 2K/10 cycles. The scheduler reads its first chunk 2 cycles
 after the beat holding its last symbol is written, and its burst then reads
@@ -224,6 +231,36 @@ tile's reset while it is still in the reset pipeline. Its test enable is
 ``scan_en``. The tile's own tree, port registers included, therefore starts
 at one pin and is one balanced tree.
 
+Behind each tile's gate sit the tile's own 176 gates, one for each of the 64
+sample entries and the 2 x 56 decision entries. An idle tile therefore stops
+them all, and a running tile clocks only the entries that it writes. The
+top's own 128 gates, one for each half chunk of the window buffer, hang from
+the top's register tree and never from the tiles' trunk.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Flops behind each
+     - Enable
+   * - Tile gates at the top
+     - 16
+     - a whole tile (4,091)
+     - scheduler enable, ``ctl_busy`` or reset in flight
+   * - Window buffer half chunks
+     - 128
+     - 24
+     - write position decode
+   * - Sample entries, in each tile
+     - 64
+     - 12
+     - window port decode
+   * - Decision entries, in each tile
+     - 112
+     - 16
+     - write port decode
+
 
 Tile
 ----
@@ -320,8 +357,19 @@ Register files
 ~~~~~~~~~~~~~~
 
 Both files are flip-flop arrays written in RTL. Their read multiplexers and
-write enables are the widest logic in the tile, so they sit beside the units
+write decoders are the widest logic in the tile, so they sit beside the units
 that use them and stay out of the loop stages.
+
+Every entry of both files has its own clock gate (wrapper ``mlse_clock_gate``),
+and the gate is the entry's only write enable: there is no enable
+multiplexer, and an entry's flops are clocked only in a cycle that writes
+them. A sample entry's enable decodes the tile's window-port registers, and a
+decision entry's enable decodes the file's registered write port, so the
+gates add no long path and leave the loop and traceback latencies as they
+were. Where two sample ports write one entry, the higher port wins, as before.
+The test enable of every gate is ``scan_en``. The read registers, the port
+registers and the rest of the tile stay on the ungated tree. In release 1.0
+these flops were clocked every cycle and drew 3.1 mW of the tile's 10.7 mW.
 
 .. list-table:: Tile storage
    :header-rows: 1
@@ -405,7 +453,14 @@ taken from the tile's timing views. The match is judged at SS, where the
 top's registers spread widest, and aims 9 ps ahead of the tiles, because
 routing makes the top's tree that much later than the placement estimate.
 It is checked again on extracted wires after routing. The flat timing script
-checks the result across all sixteen tiles. clk_ring stays in the west strip and needs only a
+checks the result across all sixteen tiles.
+
+The window buffer's gates take half of the top's registers behind them. The
+flow builds the tree under each of those gates first, and then the register
+tree, which counts the time behind each gate and drives the gate that much
+earlier. Built together with the rest, the gated flops came 84 ps after the
+other top registers at SS, and the mean arrival, which the port budgets count
+from, moved 42 ps. clk_ring stays in the west strip and needs only a
 small tree.
 
 
@@ -496,6 +551,15 @@ below are those of the first synthesis and layout (runs ``synth-sizing`` and
 Repair, hold buffers and the clock tree add about 5% to the synthesized
 cells (22,981 in the routed tile), so the routed tile sits 2.6 points above
 the 56% of the specification. The floorplan check allows 3 points.
+
+The outline is fixed, and the die and every pin of the block follow from it.
+The clock gates of release 1.1 took the enable multiplexers out of the
+register files, and the cell area fell to 3,068 um2, which at 56% needs a core
+of 5,479 um2. The tile therefore keeps its outline and sizes only its core,
+by the margin between the core and the tile's edge, in steps of 1.08 um: a
+margin of 2.16 um gives a core of 80.352 x 71.280 um (5,727.5 um2), and the
+next step would leave too little. The tile's pins stay where they were, on
+the edges, and the ring outside the core carries their wires.
 
 Inside the tile, data flows from west to east as it does at the top. The
 window-load port registers and the sample file sit at the west edge, the
