@@ -228,7 +228,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="hardened block, counted apart")
     parser.add_argument("--hold-pattern", default="hold*", help="instance names of hold buffers (glob)")
     parser.add_argument("--slvt-max", type=float, required=True, help="SLVT share of cells, percent")
-    parser.add_argument("--hold-max", type=float, required=True, help="hold buffer area share, percent, below")
+    parser.add_argument("--hold-max", type=float,
+                        help="hold buffer area share, percent, below; without it the share is only reported")
     options = parser.parse_args()
 
     try:
@@ -296,7 +297,7 @@ def main():
     hold_share = 100.0 * hold_area / area if area else 0.0
     if slvt_share > options.slvt_max:
         failures.append(f"SLVT share {slvt_share:.1f}% is above {options.slvt_max:g}%")
-    if hold_share >= options.hold_max:
+    if options.hold_max is not None and hold_share >= options.hold_max:
         failures.append(f"hold buffer area {hold_share:.2f}% is not below {options.hold_max:g}%")
 
     rows = [
@@ -308,7 +309,8 @@ def main():
         ("cell area", f"{area:.1f} um2"),
         ("SLVT share", f"{slvt_share:.1f}% of cells (limit {options.slvt_max:g}%)"),
         ("hold buffers", f"{hold_count} instances matching {options.hold_pattern}, {hold_area:.1f} um2"),
-        ("hold share", f"{hold_share:.2f}% of cell area (below {options.hold_max:g}%)"),
+        ("hold share", f"{hold_share:.2f}% of cell area"
+                       + (f" (below {options.hold_max:g}%)" if options.hold_max is not None else " (no limit)")),
     ]
     for master in sorted(hold_masters):
         rows.append(("  " + master, f"{hold_masters[master]}"))

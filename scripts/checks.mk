@@ -72,11 +72,13 @@ HOLD_AREA_MAX_PERCENT ?= 8
 CELL_MIX_TILE ?= $(BUILD)/mlse_tile/final.def
 CELL_MIX_TOP ?= $(BUILD)/mlse_top/final.def
 CELL_MIX_OPTIONS = --lef-dir $(CELL_MIX_LEF_DIR) --hold-pattern '$(CELL_MIX_HOLD_PATTERN)' \
-  --slvt-max $(SYNTH_SLVT_MAX_PERCENT) --hold-max $(HOLD_AREA_MAX_PERCENT)
+  --slvt-max $(SYNTH_SLVT_MAX_PERCENT)
 
+# The specification bounds the hold buffers of the tile, so the top's share is only reported.
 cell-mix-tile: $(CELL_MIX_TILE)
 	@mkdir -p $(CHECK_DIR)
-	$(CELL_MIX) $(CELL_MIX_OPTIONS) $(CELL_MIX_TILE) | tee $(CHECK_DIR)/cell_mix_tile.txt
+	$(CELL_MIX) $(CELL_MIX_OPTIONS) --hold-max $(HOLD_AREA_MAX_PERCENT) $(CELL_MIX_TILE) \
+	  | tee $(CHECK_DIR)/cell_mix_tile.txt
 
 cell-mix-top: $(CELL_MIX_TOP)
 	@mkdir -p $(CHECK_DIR)
