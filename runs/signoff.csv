@@ -1,30 +1,30 @@
 name,figure,value
 mlse_tile,bench_cycles,2338
-mlse_tile,cell_area_um2,3525.95
-mlse_tile,core_area_um2,6059.68
+mlse_tile,cell_area_um2,3282.28
+mlse_tile,core_area_um2,5727.49
 mlse_tile,die_area_um2,6401.2
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,1
-mlse_tile,hold_slack_ns,0.008655
+mlse_tile,hold_slack_ns,0.00637
 mlse_tile,period_ns,1.176
-mlse_tile,power_mw,10.6756
-mlse_tile,setup_slack_ns,0.05775
-mlse_tile,synth_cells,21710
-mlse_tile,timed_endpoints,16566
-mlse_tile,wire_length_um,112049
+mlse_tile,power_mw,7.62235
+mlse_tile,setup_slack_ns,0.042017
+mlse_tile,synth_cells,18082
+mlse_tile,timed_endpoints,16918
+mlse_tile,wire_length_um,98891.6
 mlse_top,bench_cycles,992
 mlse_top,bench_input_symbols_per_cycle,10
 mlse_top,bench_output_symbols_per_cycle,10
-mlse_top,cell_area_um2,6457.51
+mlse_top,cell_area_um2,6254.94
 mlse_top,core_area_um2,142273
 mlse_top,die_area_um2,143915
 mlse_top,excepted_endpoints,120
 mlse_top,exceptions,15
-mlse_top,hold_slack_ns,0.001116
+mlse_top,hold_slack_ns,0.009734
 mlse_top,max_delays_ns,1.176
 mlse_top,period_ns,1.176
-mlse_top,power_mw,191.421
-mlse_top,setup_slack_ns,0.115407
-mlse_top,synth_cells,33701
-mlse_top,timed_endpoints,29608
-mlse_top,wire_length_um,960150
+mlse_top,power_mw,138.895
+mlse_top,setup_slack_ns,0.069963
+mlse_top,synth_cells,27674
+mlse_top,timed_endpoints,29864
+mlse_top,wire_length_um,927067
