@@ -37,11 +37,13 @@ EQUIV := eqcheck
 EQUIV_WALL_S := 1200
 EQUIV_THREADS := 8
 
-# $(call reference,TOP,FILES,OUT,REMOVED_PORTS)
-# The reference is the RTL as word-level cells, with the scan outputs taken off.
+# $(call reference,TOP,FILES,OUT,REMOVED_PORTS,CELL_LIBS)
+# The reference is the RTL as word-level cells, with the scan outputs taken off. CELL_LIBS give the
+# kit cells that the RTL instantiates, such as the clock gate.
 define reference
 mkdir -p $(dir $(3))
-$(SYNTH) ref --top $(1) $(foreach port,$(4),--remove-port $(port)) --findings $(3).findings -o $(3) $(2) \
+$(SYNTH) ref --top $(1) $(foreach port,$(4),--remove-port $(port)) $(foreach lib,$(5),--lib $(lib)) \
+  --findings $(3).findings -o $(3) $(2) \
   > $(3).log 2>&1 || { tail -n 30 $(3).log; exit 1; }
 endef
 
