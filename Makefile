@@ -316,7 +316,7 @@ EQUIV_DIR := $(BUILD)/ci/equivalence_tile
 equivalence-tile: $(TILE_PLACED_NETLIST) $(TILE_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net
-	$(call reference,mlse_tile,$(TILE_FILES),$(EQUIV_DIR)/ref/ref.v,scan_out)
+	$(call reference,mlse_tile,$(TILE_FILES),$(EQUIV_DIR)/ref/ref.v,scan_out,$(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib)
 	python3 -c "$$WITHOUT_PORT" scan_out < $(TILE_PLACED_NETLIST) > $(EQUIV_DIR)/net/net.v
 	cp -r $(TILE_DIR)/stages $(EQUIV_DIR)/stages
 	$(call equivalence,$(realpath $(BUILD))/ci/equivalence_tile,mlse_tile,clk_dsp,scan_en: 0,\
