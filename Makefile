@@ -195,24 +195,23 @@ handoff-selftest:
 	@echo "handoff selftest: the read-back failed on every broken view"
 
 # Feed points of the top's IR analysis
-# The chip's M8 straps land on the top's M7 supply straps. The integration notes assume each
-# rail on M8 every 20 um over the block, VDD and VSS alternating, so the analysis feeds each rail
-# only where those straps cross its M7 straps. signoff/mlse_top.supply.toml is written here and
-# committed.
-CHIP_M8_PITCH := 20
-CHIP_M8_FIRST := VDD=5 VSS=15
+# The chip's M8 straps land on the top's M7 straps. The integration notes assume each rail on M8
+# every 40 um over the block, VDD and VSS alternating, so the analysis feeds each rail only where
+# those straps cross its M7 straps. signoff/mlse_top.supply.toml is written here and committed.
+CHIP_M8_PITCH := 40
+CHIP_M8_FIRST := VDD=5 VSS=25
 
 .PHONY: supply-points
 supply-points: $(TOP_DIR)/pdn.def
 	python3 scripts/supply_points.py $< --pitch $(CHIP_M8_PITCH) $(addprefix --first ,$(CHIP_M8_FIRST)) \
 	  --out signoff/mlse_top.supply.toml
 
-# The same points with the chip's M8 every 40 um for each rail, for an IR reading at the wider
-# pitch: signoff run signoff/mlse_top.toml --only ir -D supply=_m8_40um
-.PHONY: supply-points-40
-supply-points-40: $(TOP_DIR)/pdn.def
-	python3 scripts/supply_points.py $< --pitch 40 --first VDD=5 --first VSS=25 \
-	  --out signoff/mlse_top.supply_m8_40um.toml
+# The same points with M8 every 20 um for each rail, which release 1.0 assumed, for a reading at
+# the finer pitch: signoff run signoff/mlse_top.toml --only ir -D supply=_m8_20um
+.PHONY: supply-points-20
+supply-points-20: $(TOP_DIR)/pdn.def
+	python3 scripts/supply_points.py $< --pitch 20 --first VDD=5 --first VSS=15 \
+	  --out signoff/mlse_top.supply_m8_20um.toml
 
 # Power by unit at both levels, from the sign-off runs' per-instance power
 POWER_UNITS_DIR := $(BUILD)/power_by_unit

@@ -1,5 +1,5 @@
 # The supply file holds the feed points of the chip's M8 straps (make supply-points). With
-# -D supply=_m8_40um it holds those of M8 every 40 um for each rail (make supply-points-40).
+# -D supply=_m8_20um it holds those of M8 every 20 um for each rail (make supply-points-20).
 include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top.supply$supply.toml"]
 design = "designs/mlse_top.json"
 
