@@ -104,7 +104,8 @@ First review
        layer is locked at M7. Until run ``ir-feed`` the sign-off fed the
        whole M7 straps. Fed at the crossings, the top met its 1.5% with M8
        every 20 um for each rail but not at 40 um, so the integration notes
-       require 20 um.
+       required 20 um. Release 1.1 draws less power and meets it at 40 um
+       (1.360%), and the notes now require 40 um.
      - Sign-off routing, and IR analysis at the top fed at the M8 crossings
        listed in the sign-off configuration. The project's floorplan check on
        layers and pins.

@@ -12,10 +12,15 @@ clk_ring at 100 MHz.
 The behaviour at the ports is specified in the Diabase-MLSE interface
 specification, and the floorplan and budgets are derived in the Diabase-MLSE
 design plan. Each table names the run that its figures come from. These
-notes describe release 1.0, which was signed off with the release bars in run
-release-1.0 (the run record Release 1.0). Its tables of layout and sign-off
-figures come from that run. Run make-signoff-3, on the same layout, gave the
-same figures.
+notes describe release 1.1, which was signed off with the release bars in run
+release-1.1 (the run record Release 1.1). Release 1.1 gated the clocks of the
+tiles' register files and of the window buffer, and kept the outline, the
+pins and the supply pins of release 1.0. The power, IR, clock arrival and
+scan tables come from run release-1.1. The outline, pin, supply-pin and port
+timing tables come from run release-1.0: the outline and the pins are
+unchanged, but the port figures of release 1.1 differ by a few ps, because
+the clock's mean arrival moved (see Clocks), and its hand-off views hold
+them.
 
 
 Outline
@@ -141,14 +146,15 @@ y = 1.071 to 342.369 um. Below them the top's M6 straps (0.288 um wide at
      - x = 3.216 + 8.704 k um, k = 0 to 47, and x = 417.960 um
 
 The chip's M8 straps run east to west and land on the M7 straps of their net
-wherever they cross. The block requires each rail on M8 at least every 20 um
-over its whole outline, VDD and VSS alternating every 10 um (in the analysis
-VDD at y = 5 + 20 k um and VSS at y = 15 + 20 k um). The top's IR analysis
-feeds each rail only at those crossings, 816 points on VDD and 833 on VSS. At
-40 um for each rail the top's drop was 1.719%, over its share (run record
-ir-feed).
+wherever they cross. The block requires each rail on M8 at least every 40 um
+over its whole outline, VDD and VSS alternating every 20 um (in the analysis
+VDD at y = 5 + 40 k um and VSS at y = 25 + 40 k um). The top's IR analysis
+feeds each rail only at those crossings, 432 points on VDD and 392 on VSS.
+Release 1.0 needed M8 every 20 um, because at 40 um its top dropped 1.719%,
+over its share (run record ir-feed). At 20 um release 1.1's top drops 1.026%
+on VDD and 0.843% on VSS.
 
-.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run release-1.0)
+.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run release-1.1)
    :header-rows: 1
 
    * - Part
@@ -157,25 +163,25 @@ ir-feed).
      - VSS
    * - Tile, from its M5 pins
      - 1.5%
-     - 0.351% (2.46 mV)
-     - 0.298% (2.09 mV)
+     - 0.353% (2.47 mV)
+     - 0.248% (1.74 mV)
    * - Top, from its M7 pins to the tiles' M5 pins
      - 1.5%
-     - 1.436% (10.1 mV, at ``u_tile_r1_c1``)
-     - 1.176% (8.2 mV, at ``u_tile_r0_c0``)
+     - 1.360% (9.5 mV, at ``u_tile_r0_c2``)
+     - 1.248% (8.7 mV, at ``u_tile_r3_c1``)
    * - Block, tile and top together
      - 3%
-     - 1.787%
-     - 1.474%
+     - 1.713%
+     - 1.497%
    * - Left for the chip's grid of the specification's 3% per rail
      - none
-     - 1.213% (8.5 mV)
-     - 1.526% (10.7 mV)
+     - 1.287% (9.0 mV)
+     - 1.503% (10.5 mV)
 
 The budgets give the whole of the specification's 3% per rail to the tile and
 the top, so on paper nothing is left for the chip's grid. On the measured
-drops the chip's grid, from its bumps down to its M8 straps, can take 1.213%
-on VDD and 1.526% on VSS. Once the chip's M8 pitch and offsets are known, the
+drops the chip's grid, from its bumps down to its M8 straps, can take 1.287%
+on VDD and 1.503% on VSS. Once the chip's M8 pitch and offsets are known, the
 block's IR check should be run again with the real crossings as its feed
 points (``make supply-points`` writes them from the top's grid).
 
@@ -190,13 +196,16 @@ them as unrelated at the pins.
 
 Inside, one tree reaches the top's own registers and the sixteen tile clock
 gates, and each tile's tree starts at its gate. The tiles' registers arrive
-on average at 422.0 ps at SS and 274.9 ps at FF, against 424.7 ps and
-264.3 ps at the top's registers on the tiles' ports (layout). The port
+on average at 430.4 ps at SS and 279.0 ps at FF, against 435.5 ps and
+263.1 ps at the top's registers on the tiles' ports (layout). Half of the
+top's registers, those of the window buffer, sit behind clock gates of their
+own, and arrive 19 ps after the others at SS and 9 ps after them at FF, so
+they move the mean by about half that. The port
 budgets are counted from the mean arrival at the registers, so the chip's
 clock should reach the block's pin earlier than the chip's registers by
 that mean.
 
-.. list-table:: Clock arrival from the pin to the registers, in ps (run release-1.0)
+.. list-table:: Clock arrival from the pin to the registers, in ps (run release-1.1)
    :header-rows: 1
    :widths: 12 8 18 20 22 20
 
@@ -208,40 +217,40 @@ that mean.
      - Port registers, furthest from the mean (sign-off)
    * - clk_dsp
      - SS
-     - 429.5
-     - 241.6 to 470.7
-     - 388.3 to 431.0
-     - 18.5
+     - 448.4
+     - 238.9 to 503.8
+     - 392.3 to 462.7
+     - 26.7
    * - clk_dsp
      - TT
-     - 327.5
+     - 336.4
      - not reported
-     - 297.4 to 331.3
-     - 16.1
+     - 295.8 to 346.3
+     - 20.4
    * - clk_dsp
      - FF
-     - 269.3
-     - 160.7 to 297.6
-     - 242.7 to 277.9
-     - 15.4
+     - 272.7
+     - 158.1 to 300.7
+     - 239.2 to 286.9
+     - 17.8
    * - clk_ring
      - SS
-     - 117.4
-     - 104.2 to 127.1
-     - 103.1 to 112.0
-     - 5.3
+     - 72.9
+     - 65.3 to 79.0
+     - 55.2 to 59.3
+     - 0.8
    * - clk_ring
      - TT
-     - 90.3
+     - 53.7
      - not reported
-     - 80.2 to 89.6
-     - 6.5
+     - 43.2 to 46.7
+     - 0.9
    * - clk_ring
      - FF
-     - 74.9
-     - 65.2 to 82.6
-     - 66.9 to 76.0
-     - 6.6
+     - 42.9
+     - 38.4 to 46.9
+     - 35.9 to 39.2
+     - 1.0
 
 The three arrival columns are measured differently. The sign-off's mean lies
 midway between the early and the late arrival, averaged over the top's own
@@ -249,11 +258,13 @@ registers of the clock (6,165 on clk_dsp, 91 on clk_ring), with the
 constraints' BUFx2 driving the pin. The layout's range covers every sink of
 the top's tree with the 5% early and late derates. The timing view gives the
 rising edge for a 20 ps slew at the pin, with no driver.
-The spread is taken over 1,191 clk_dsp port registers against a limit of
-58.8 ps (5% of the period), and over 61 clk_ring port registers against
-500 ps. The clock slew at the registers was at most 58.5 ps at TT in run
-make-signoff-2 and is 40.9 ps in run release-1.0, against a limit of
-60 ps.
+The spread is taken over 1,188 clk_dsp port registers against a limit of
+58.8 ps (5% of the period), and over 60 clk_ring port registers against
+500 ps. Release 1.0 had its clk_dsp mean at 429.5 ps at SS, 327.5 ps at TT
+and 269.3 ps at FF, so the chip's clock must now reach the pin 18.9, 8.9 and
+3.4 ps earlier for the same budgets. The clock slew at the registers is
+48.1 ps at TT in run release-1.1, on a window buffer flop, against a limit
+of 60 ps.
 
 
 Port timing
@@ -504,7 +515,7 @@ each tile and 24 of the top's own, and holds 71,712 flops in all.
 where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
 ``scan_out[256 + c]`` carry top chain c.
 
-.. list-table:: Scan chains (layout of run release-1.0)
+.. list-table:: Scan chains (layout of run release-1.1)
    :header-rows: 1
 
    * - Ports
@@ -514,18 +525,19 @@ where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
    * - 0 to 255
      - 16 in each tile
      - clk_dsp, through the tile's clock gate
-     - 256, or 255 in tile chains 1, 2, 5, 8 and 13
+     - 256, or 255 in tile chains 0, 1, 4, 9 and 13
    * - 256 to 278
      - top chains 0 to 22
      - clk_dsp
-     - 268, or 269 in top chain 15 (port 271)
+     - 268, or 269 in top chain 17 (port 273)
    * - 279
      - top chain 23
      - clk_ring
      - 91
 
 For shifting, both clocks run at 10 ns and ``scan_en`` is high, which also
-opens the tile clock gates. 269 shift cycles (2.69 us) load all chains.
+opens every clock gate: the tiles' gates, the gates of the tiles' register
+files and those of the window buffer. 269 shift cycles (2.69 us) load all chains.
 Each flop drives the next one's scan input from its inverted output, so the
 polarity along a chain alternates and is taken from the netlist, which holds
 the order. The layout flow also lists each chain with its clock and length in
@@ -534,7 +546,8 @@ the order. The layout flow also lists each chain with its clock and length in
 The scan ports are timed on the clock of their chain, with half its period
 outside the block on each side (see Port timing).
 
-``scan_en`` goes straight to the scan flops and to the tile clock gates. The
+``scan_en`` goes straight to the scan flops and to the test enable of every
+clock gate. The
 constraints hold it at 0 in the functional mode and at 1 in shift, so nothing
 in the block times it. The chip's test control must let ``scan_en`` settle
 while the clocks are stopped, or time it to the scan flops itself.
@@ -546,11 +559,11 @@ Power
 Power comes from the top bench's workload run, 992 clk_dsp cycles at
 1.178 ns with the input at ten symbols per cycle, at TT on extracted wires.
 The simulation has no cell delays, so glitch power is left out. Each tile
-counts with the 10.68 mW of the tile bench's back-to-back run, in which every
+counts with the 7.62 mW of the tile bench's back-to-back run, in which every
 burst comes as soon as the tile can take it, while at the workload's rate a
 tile is busy about 88% of the time. The tiles' share is therefore on the high side.
 
-.. list-table:: Power at TT, bench workload, in mW (run release-1.0)
+.. list-table:: Power at TT, bench workload, in mW (run release-1.1)
    :header-rows: 1
 
    * - Part
@@ -558,23 +571,24 @@ tile is busy about 88% of the time. The tiles' share is therefore on the high si
      - Clock tree
      - Leakage
    * - Top's own cells
-     - 20.61
-     - 3.26
-     - 0.066
+     - 16.94
+     - 2.65
+     - 0.078
    * - One tile
-     - 10.68
-     - 1.61
-     - 0.049
+     - 7.62
+     - 1.01
+     - 0.037
    * - Sixteen tiles
-     - 170.81
-     - 25.83
-     - 0.79
+     - 121.96
+     - 16.11
+     - 0.59
    * - Block
-     - 191.42
-     - 29.09
-     - 0.86
+     - 138.89
+     - 18.76
+     - 0.66
 
-The workload used 223.7 nJ in 1,168.6 ns. The clock and leakage sums of the
+The workload used 162.3 nJ in 1,168.6 ns. Release 1.0 drew 191.42 mW, and the
+clock gates of the register files and the window buffer make the difference. The clock and leakage sums of the
 block add the top's figures to sixteen times the tile's.
 
 
@@ -601,19 +615,19 @@ What was run and what was not
 -----------------------------
 
 Both levels passed their whole sign-off with the release bars in run
-release-1.0, and so did our own checks: flat timing across all sixteen tiles
+release-1.1, and so did our own checks: flat timing across all sixteen tiles
 in both modes, the clock check across the levels, the scan flush of all 296
 chains (the 280 at the top's pins and the tile's 16 on their own), the
 four-state reset simulation of RTL and netlists, the floorplan check, the cell
-mix, the IR split and the read-back of the hand-off views.
+mix, the IR split, the proofs of the clock-gated modules against release 1.0
+and the read-back of the hand-off views.
 
 These were not run, or cover only part of the block:
 
-- DRC reads a sample of 10 um windows in each run. Over all draws every one
-  of the tile's 72 windows and 970 of the top's 1,470 were read, with no
-  marker beyond the rules that stock ASAP7 blocks break too, and those
-  markers were not judged. Of the top's unread windows, 408 lie over the
-  tiles and 92 in the top's own strips and channels.
+- DRC reads a sample of 10 um windows in each run. On the layout of release
+  1.1, 69 of the tile's 72 windows and 294 of the top's 1,470 were read, with
+  no marker beyond the rules that stock ASAP7 blocks break too, and those
+  markers were not judged.
 - No metal fill is drawn at either level, only filler cells in the rows, and
   metal density was not checked. Fill added over the block at the chip is not
   in the SPEF.
@@ -625,8 +639,8 @@ These were not run, or cover only part of the block:
 - The timing views model the functional mode only, and they leave out the
   bounds on the reset pins. No crosstalk analysis was run.
 - Equivalence of the routed netlists with the RTL was proved with
-  ``scan_en`` at 0. At the top, 172 of 20,884 compare points rest on 20,000
-  random cycles instead of a proof.
+  ``scan_en`` at 0. At the top, 160 of 20,884 compare points rest on 20,000
+  random cycles instead of a proof, and in the tile 161 of 12,358.
 - Scan was checked by flushing all chains in simulation. No test patterns
   were generated and no fault coverage was measured.
 - The latency from input to output was neither specified nor measured.
@@ -636,7 +650,5 @@ These were not run, or cover only part of the block:
   top bench checks content and order but no latency. The tile bench fails on
   it (the run record Sign-off from a clean checkout, section Tile bench after
   make-signoff-2).
-- The top's hold at FF is +1.1 ps in sign-off, on the paths from ``pt_in``
-  into the first pass-through stage.
-- The tile's global route leaves 1 track over the layers' 25% reserve, none
-  over full capacity, and detailed routing ends with no violation.
+- The top's hold buffers are 10.11% of its own cell area. The specification
+  bounds only the tile's (1.71%).

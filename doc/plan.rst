@@ -670,9 +670,10 @@ Power
 The tile's grid runs M1 and M2 rails along the cell rows and M5 straps,
 which are its supply pins. The top adds M6 and M7 straps that join the
 tiles' M5 straps, and its supply pins are its M7 straps. The chip's M8
-straps land on them, each rail every 20 um as the integration notes require,
-and the top's IR analysis feeds each rail only at those crossings. At 40 um
-the top's drop passed its share (run ``ir-feed``). The static IR drop
+straps land on them, each rail every 40 um as the integration notes require,
+and the top's IR analysis feeds each rail only at those crossings. Release 1.0
+needed 20 um, because at 40 um its top dropped 1.719%, over its share (run
+``ir-feed``). At release 1.1's power the top drops 1.360% at 40 um. The static IR drop
 limit per rail is split evenly between the levels (see Budgets). The tile's
 share is measured from its M5 pins, and the top's from its M7 pins to the
 tiles' M5 pins.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c8658fa (tag ``release-1.0``). It was cut by one ``make release`` in a fresh
+Release 1.0 is commit c8658fa. It was cut by one ``make release`` in a fresh
 clone of that commit, with ``build/`` as a plain folder, an empty environment and an empty HOME,
 on the 15-core machine with nothing else running. The run took 64 minutes: both levels were
 synthesized and laid out to GDS, the tile was signed off beside the top's layout (11 minutes),

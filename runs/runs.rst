@@ -258,6 +258,97 @@ paths or report lines, the cause and the fix.
      -
      - 3,526 and 6,458
      - ``power-1.0.rst``
+   * - layout-1.1-1
+     - tile, top
+     - layout of the gated RTL with the tile's old core, the window buffer's gated trees built
+       with the register tree: tile placed at 52.2% utilization, below the check's 53%; the
+       top's gated flops 84 ps after the others at SS
+     - 0 and 0 (+56.9, +80.9 in the flow)
+     - 0, 0
+     - +7.0, +10.2 in the flow
+     - 0, 0 tracks
+     -
+     - 3,299 and 6,418
+     - ``release-1.1.rst``
+   * - layout-1.1-narrow
+     - tile, top
+     - trial: tiles narrowed to 76.896 um for 56% in the same die, the west strip widened to
+       69.984 um; every pass-through pin would move, so not kept
+     - 0 and 0 (+53.2, +53.1 in the flow)
+     - 0, 0
+     - +6.6, +10.5 in the flow
+     - 0, 0 tracks
+     -
+     - 3,302 and 6,223
+     - ``release-1.1.rst``
+   * - layout-1.1-2
+     - tile, top
+     - the tile's core sized inside its fixed outline (2.16 um margin, 55% placed), the gated
+       trees built first; the top's gated flops 19 ps after the others at SS
+     - 0 and 0 (+31.2, +84.1 in the flow)
+     - 0, 0
+     - +6.4, +10.1 in the flow
+     - 0, 0 tracks
+     -
+     - 3,282 and 6,255
+     - ``release-1.1.rst``
+   * - layout-1.1-3
+     - top
+     - trial: the window buffer's gates one clock buffer earlier; hold buffers 10.85% of the
+       top's cell area against 10.11%, so not kept
+     - 0 (+55.0 in the flow)
+     - 0
+     - +10.1 in the flow
+     - 0 tracks
+     -
+     - 6,292
+     - ``release-1.1.rst``
+   * - make-signoff-4
+     - tile, top
+     - ``make signoff`` on the layout of e2bb13f: both levels SIGNOFF PASS with the power
+       goals, figures recorded in ``signoff.csv``; tile 7.62 mW, block 138.89 mW
+     - 0 and 0 (+42.0, +70.0)
+     - 0, 0
+     - +6.4, +9.7
+     - 0, 0 tracks
+     - 0, 0 beyond the stock rules
+     - 3,282 and 6,255
+     - ``release-1.1.rst``
+   * - release-1.1
+     - tile, top
+     - ``make release`` from a clean checkout of 08f15bb: both levels SIGNOFF PASS with the
+       release bars and the power goals, every own check passed, figures equal to
+       make-signoff-4; block 138.89 mW
+     - 0 and 0 (+42.0, +70.0)
+     - 0, 0
+     - +6.4, +9.7
+     - 0, 0 tracks
+     - 0, 0 beyond the stock rules
+     - 3,282 and 6,255
+     - ``release-1.1.rst``
+   * - ir-m8-40
+     - top
+     - sign-off IR alone with the chip's M8 every 40 um for each rail: 1.360% on VDD and 1.248%
+       on VSS, within the 1.5% share, so the integration notes assume 40 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.1.rst``
+   * - drc-draws-3
+     - tile, top
+     - sign-off DRC alone on the release 1.1 layout, tile seeds 1 to 8; with the default draw the
+       tile's 69 of 72 windows and the top's 294 of 1,470 have been read; top seeds 1 to 4 stopped
+       unfinished and not counted
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in every draw
+     -
+     - ``release-1.1.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.
