@@ -259,14 +259,16 @@ DRC draws
 ---------
 
 Each sign-off run reads a sample of the 10 um windows, drawn by its seed, and runs on the default
-seed draw the same windows. On this layout the tile's windows were read over nine draws, the
-default one (make-signoff-4 and the release run) and seeds 1 to 8 (``--only drc --seed N``, each
-with its own ``--out``, beside other work). They read 69 of its 72 windows, and the three not read
-are at its edges, (0,7), (7,7) and (8,0) by column and line. The top's default draw read 294 of
+seed draw the same windows. On this layout the tile's windows were read over thirteen draws, the
+default one (make-signoff-4 and the release run) and seeds 1 to 12 (``--only drc --seed N``, each
+with its own ``--out``, beside other work; seeds 9 to 12 after the release). They read 69 of its
+72 windows, and the three not read are at its edges, (0,7), (7,7) and (8,0) by column and line.
+Seeds 5 and 9 to 12 added none. The top's default draw read 294 of
 its 1,470 windows. Four more top draws (seeds 1 to 4) were started beside the 40 um IR run, read
 about 55 of their 294 windows each in 35 minutes, and were stopped to leave the machine to the
-release run, so they are not counted. No draw found a marker beyond the rules that stock blocks
-break too. The five further top draws, and the tile's last three windows, are still open.
+release run, so they are not counted, and so is a draw at seed 1 after the release, stopped at 11
+of its windows to leave the machine to CI. No draw found a marker beyond the rules that stock
+blocks break too. The five further top draws, and the tile's last three windows, are still open.
 
 Not run
 -------

@@ -339,8 +339,8 @@ paths or report lines, the cause and the fix.
      - ``release-1.1.rst``
    * - drc-draws-3
      - tile, top
-     - sign-off DRC alone on the release 1.1 layout, tile seeds 1 to 8; with the default draw the
-       tile's 69 of 72 windows and the top's 294 of 1,470 have been read; top seeds 1 to 4 stopped
+     - sign-off DRC alone on the release 1.1 layout, tile seeds 1 to 12; with the default draw the
+       tile's 69 of 72 windows and the top's 294 of 1,470 have been read; top draws stopped
        unfinished and not counted
      -
      -

@@ -69,7 +69,7 @@ the clock gates. The tile keeps its outline and sizes its core inside it.
 What is still open or only partly covered:
 
 - DRC reads a sample of 10 um windows in each run. On this layout the
-  tile's nine draws have read 69 of its 72 windows, and the top's default
+  tile's thirteen draws have read 69 of its 72 windows, and the top's default
   draw 294 of its 1,470, without a marker beyond the stock rules. Further top
   draws were stopped unfinished to leave the machine to the release run, so
   five more top draws and the tile's last three windows are still to do (run
