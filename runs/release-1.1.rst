@@ -259,16 +259,53 @@ DRC draws
 ---------
 
 Each sign-off run reads a sample of the 10 um windows, drawn by its seed, and runs on the default
-seed draw the same windows. On this layout the tile's windows were read over thirteen draws, the
-default one (make-signoff-4 and the release run) and seeds 1 to 12 (``--only drc --seed N``, each
-with its own ``--out``, beside other work; seeds 9 to 12 after the release). They read 69 of its
-72 windows, and the three not read are at its edges, (0,7), (7,7) and (8,0) by column and line.
-Seeds 5 and 9 to 12 added none. The top's default draw read 294 of
-its 1,470 windows. Four more top draws (seeds 1 to 4) were started beside the 40 um IR run, read
-about 55 of their 294 windows each in 35 minutes, and were stopped to leave the machine to the
-release run, so they are not counted, and so is a draw at seed 1 after the release, stopped at 11
-of its windows to leave the machine to CI. No draw found a marker beyond the rules that stock
-blocks break too. The five further top draws, and the tile's last three windows, are still open.
+seed draw the same windows. The draw favours windows with many signal wires, so the sparse ones at
+a die's edges come up rarely. Every draw below ran as ``--only drc --seed N`` with its own
+``--out`` on the release 1.1 layout, and none found a marker beyond the rules that stock blocks
+break too.
+
+The tile's default draw (make-signoff-4 and the release run) and seeds 1 to 12 read 69 of its 72
+windows, and seeds 5 and 9 to 12 added none. The three left, (0,7), (7,7) and (8,0) by column and
+line, lie on the tile's edges. To find draws that hold them, runs at seeds 13 to 80 were stopped
+as soon as sign-off had written their window clips, and scripts/drc_coverage.py read each clip
+folder. Seeds 14, 18 and 79 hold the three windows, and those three draws then ran in full
+(2,254 to 2,387 s each at one core). With them the tile's 72 windows have all been read.
+
+The top's default draw read 294 of its 1,470 windows, and seeds 1 to 6 ran in full, two at a time
+(2,898 to 3,357 s each at six or seven cores). Together the seven draws read 844 windows. Of the
+626 not read, 494 lie wholly inside a tile, where they hold the tile's layout, which the tile's own
+draws have read in full, and the top's wiring over it. The other 132 lie outside the tiles or
+across their edges. The count is from
+``scripts/drc_coverage.py`` with the routed DEF:
+
+.. code-block:: text
+
+   build/signoff/mlse_top: 294 windows, 294 distinct so far
+   build/signoff/drc11_top_seed1: 294 windows, 446 distinct so far
+   build/signoff/drc11_top_seed2: 294 windows, 557 distinct so far
+   build/signoff/drc11_top_seed3: 294 windows, 648 distinct so far
+   build/signoff/drc11_top_seed4: 294 windows, 713 distinct so far
+   build/signoff/drc11_top_seed5: 294 windows, 784 distinct so far
+   build/signoff/drc11_top_seed6: 294 windows, 844 distinct so far
+   windows read: 844 of 1470
+   not read, wholly inside 16 mlse_tile: 494 of 806 such windows
+   not read, elsewhere: 132
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws (seeds)
+     - Windows read
+     - Stock-rule markers per draw, not judged
+   * - tile
+     - default, 1 to 12, 14, 18, 79
+     - 72 of 72
+     - 9,536 to 10,531 in 8 rules
+   * - top
+     - default, 1 to 6
+     - 844 of 1,470
+     - 133,864 to 137,289 in 13 rules
 
 Not run
 -------
