@@ -271,12 +271,13 @@ as soon as sign-off had written their window clips, and scripts/drc_coverage.py 
 folder. Seeds 14, 18 and 79 hold the three windows, and those three draws then ran in full
 (2,254 to 2,387 s each at one core). With them the tile's 72 windows have all been read.
 
-The top's default draw read 294 of its 1,470 windows, and seeds 1 to 6 ran in full, two at a time
-(2,898 to 3,357 s each at six or seven cores). Together the seven draws read 844 windows. Of the
-626 not read, 494 lie wholly inside a tile, where they hold the tile's layout, which the tile's own
-draws have read in full, and the top's wiring over it. The other 132 lie outside the tiles or
-across their edges. The count is from
-``scripts/drc_coverage.py`` with the routed DEF:
+The top's default draw read 294 of its 1,470 windows, and seeds 1 to 8 ran in full, two at a time
+(2,898 to 3,357 s each at six or seven cores). The clips of seeds 7 to 12 showed that each would
+add 47 to 59 windows to the first seven draws, so seeds 7 and 8 ran as they came. Together the nine
+draws read 948 windows. Of the 522 not read, 424 lie wholly inside a tile, where they hold the
+tile's layout, which the tile's own draws have read in full, and the top's wiring over it. The
+other 98 lie outside the tiles or across their edges. The count is from ``scripts/drc_coverage.py``
+with the routed DEF:
 
 .. code-block:: text
 
@@ -287,9 +288,11 @@ across their edges. The count is from
    build/signoff/drc11_top_seed4: 294 windows, 713 distinct so far
    build/signoff/drc11_top_seed5: 294 windows, 784 distinct so far
    build/signoff/drc11_top_seed6: 294 windows, 844 distinct so far
-   windows read: 844 of 1470
-   not read, wholly inside 16 mlse_tile: 494 of 806 such windows
-   not read, elsewhere: 132
+   build/signoff/drc11_top_seed7: 294 windows, 902 distinct so far
+   build/signoff/drc11_top_seed8: 294 windows, 948 distinct so far
+   windows read: 948 of 1470
+   not read, wholly inside 16 mlse_tile: 424 of 806 such windows
+   not read, elsewhere: 98
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +306,8 @@ across their edges. The count is from
      - 72 of 72
      - 9,536 to 10,531 in 8 rules
    * - top
-     - default, 1 to 6
-     - 844 of 1,470
+     - default, 1 to 8
+     - 948 of 1,470
      - 133,864 to 137,289 in 13 rules
 
 Not run

@@ -352,8 +352,8 @@ paths or report lines, the cause and the fix.
    * - drc-draws-4
      - tile, top
      - sign-off DRC alone on the release 1.1 layout, tile seeds 14, 18 and 79 (chosen from their
-       window clips) and top seeds 1 to 6; with the earlier draws the tile's 72 of 72 windows and
-       the top's 844 of 1,470 have been read
+       window clips) and top seeds 1 to 8; with the earlier draws the tile's 72 of 72 windows and
+       the top's 948 of 1,470 have been read
      -
      -
      -
