@@ -625,7 +625,7 @@ and the read-back of the hand-off views.
 These were not run, or cover only part of the block:
 
 - DRC reads a sample of 10 um windows in each run. On the layout of release
-  1.1, all 72 of the tile's windows and 948 of the top's 1,470 were read, with
+  1.1, all 72 of the tile's windows and 1,281 of the top's 1,470 were read, with
   no marker beyond the rules that stock ASAP7 blocks break too, and those
   markers were not judged.
 - No metal fill is drawn at either level, only filler cells in the rows, and

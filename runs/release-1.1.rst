@@ -274,9 +274,15 @@ folder. Seeds 14, 18 and 79 hold the three windows, and those three draws then r
 The top's default draw read 294 of its 1,470 windows, and seeds 1 to 8 ran in full, two at a time
 (2,898 to 3,357 s each at six or seven cores). The clips of seeds 7 to 12 showed that each would
 add 47 to 59 windows to the first seven draws, so seeds 7 and 8 ran as they came. Together the nine
-draws read 948 windows. Of the 522 not read, 424 lie wholly inside a tile, where they hold the
+draws read 948 windows.
+
+For ten more draws, runs at seeds 9 to 56 were stopped once their clips were written, and each
+seed's windows were read from its clips. The seeds were then run in full in the order that added
+the most windows not yet read (9, 10, 34, 27, 46, 56, 18, 25, 30 and 19), two or three at a time
+at five cores each (3,552 to 4,342 s). They added 47 at first and 20 at the end. The nineteen
+draws read 1,281 windows. Of the 189 not read, 167 lie wholly inside a tile, where they hold the
 tile's layout, which the tile's own draws have read in full, and the top's wiring over it. The
-other 98 lie outside the tiles or across their edges. The count is from ``scripts/drc_coverage.py``
+other 22 lie outside the tiles or across their edges. The count is from ``scripts/drc_coverage.py``
 with the routed DEF:
 
 .. code-block:: text
@@ -290,9 +296,19 @@ with the routed DEF:
    build/signoff/drc11_top_seed6: 294 windows, 844 distinct so far
    build/signoff/drc11_top_seed7: 294 windows, 902 distinct so far
    build/signoff/drc11_top_seed8: 294 windows, 948 distinct so far
-   windows read: 948 of 1470
-   not read, wholly inside 16 mlse_tile: 424 of 806 such windows
-   not read, elsewhere: 98
+   build/signoff/drc11_top_seed9: 294 windows, 995 distinct so far
+   build/signoff/drc11_top_seed10: 294 windows, 1037 distinct so far
+   build/signoff/drc11_top_seed34: 294 windows, 1079 distinct so far
+   build/signoff/drc11_top_seed27: 294 windows, 1117 distinct so far
+   build/signoff/drc11_top_seed46: 294 windows, 1155 distinct so far
+   build/signoff/drc11_top_seed56: 294 windows, 1186 distinct so far
+   build/signoff/drc11_top_seed18: 294 windows, 1214 distinct so far
+   build/signoff/drc11_top_seed25: 294 windows, 1238 distinct so far
+   build/signoff/drc11_top_seed30: 294 windows, 1261 distinct so far
+   build/signoff/drc11_top_seed19: 294 windows, 1281 distinct so far
+   windows read: 1281 of 1470
+   not read, wholly inside 16 mlse_tile: 167 of 806 such windows
+   not read, elsewhere: 22
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +322,9 @@ with the routed DEF:
      - 72 of 72
      - 9,536 to 10,531 in 8 rules
    * - top
-     - default, 1 to 8
-     - 948 of 1,470
-     - 133,864 to 137,289 in 13 rules
+     - default, 1 to 10, 18, 19, 25, 27, 30, 34, 46, 56
+     - 1,281 of 1,470
+     - 133,864 to 137,919 in 13 rules
 
 Not run
 -------

@@ -361,6 +361,18 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules in every draw
      -
      - ``release-1.1.rst``
+   * - drc-draws-5
+     - top
+     - sign-off DRC alone on the release 1.1 layout, top seeds 9, 10, 18, 19, 25, 27, 30, 34, 46
+       and 56, chosen from the window clips of seeds 9 to 56; with the earlier draws the top's
+       1,281 of 1,470 windows have been read
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in every draw
+     -
+     - ``release-1.1.rst``
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -41,7 +41,7 @@ are in [runs/](runs/runs.rst).
 | Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 27.8 ps) | release-1.1 |
 | Clock slew | at most 60 ps | tile 35.5 ps, top 48.1 ps | release-1.1 |
 | Global-route overflow | none over the 25% reserve | tile 0, top 0 | release-1.1 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; DRC windows read over the draws of this layout: tile 72 of 72, top 948 of 1,470 | release-1.1, drc-draws-4 |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; DRC windows read over the draws of this layout: tile 72 of 72, top 1,281 of 1,470 | release-1.1, drc-draws-4, drc-draws-5 |
 | Power, bench workload, TT | goal 153 mW for the block, 7.9 mW for a tile | 138.9 mW, of which 16 x 7.62 mW in the tiles | release-1.1 |
 
 ## Status
@@ -69,10 +69,10 @@ the clock gates. The tile keeps its outline and sizes its core inside it.
 What is still open or only partly covered:
 
 - DRC reads a sample of 10 um windows in each run. On this layout sixteen
-  tile draws have read all 72 of the tile's windows, and nine top draws 948
-  of the top's 1,470, without a marker beyond the stock rules. Of the 522 top
-  windows not read, 424 lie wholly inside a tile (run record Release 1.1,
-  section DRC draws).
+  tile draws have read all 72 of the tile's windows, and nineteen top draws
+  1,281 of the top's 1,470, without a marker beyond the stock rules. Of the
+  189 top windows not read, 167 lie wholly inside a tile (run record Release
+  1.1, section DRC draws).
 - Flat hold across the levels at FF is +0.5 ps (+7.8 ps in release 1.0), on
   the collector's paths to `out_dec`. The window buffer's gated flops moved
   the mean arrival, which the output budgets count from, later than the
