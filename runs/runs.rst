@@ -373,6 +373,18 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules in every draw
      -
      - ``release-1.1.rst``
+   * - hold-reading-1
+     - top
+     - reading of the routed release 1.0 and 1.1 layouts, rebuilt from c8658fa and 08f15bb:
+       hold cells by path group, end point, place, stage and corner; estimates against
+       extraction; references and port slacks; clock slew
+     - 1.1 sign-off +70.0
+     -
+     - 1.1 sign-off +9.7, flat +0.5
+     -
+     -
+     - 6,457.5 and 6,254.9
+     - Hold reading of releases 1.0 and 1.1
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -226,3 +226,89 @@ clock-levels-selftest: $(FLAT_INPUTS)
 	$(call clock_levels_run,$(SELFTEST_DIR),FF,FLAT_TILE_SPEF=$(SELFTEST_DIR)/slow_clock.spef)
 	$(call expect_failure,$(SELFTEST_DIR),FF,$(SELFTEST_DIR)/FF.log,clock levels FF: FAIL)
 	@echo "clock levels failed on the bad input"
+
+.PHONY: hold-reading port-reference estimate-check clock-slew
+
+# Reading of the top's hold cells
+# On the routed top of READING_BUILD (this build by default; a release's layout, built from its
+# commit, can be named instead), one session a corner: each hold cell's worst hold path, then one
+# typical path of each group over 100 cells, clock-expanded with its launch legs. The report's
+# total must equal the cell-mix check's count of the same DEF.
+READING_BUILD ?= $(BUILD)
+READING_NAME ?= this layout
+# the top's hold margin in flow/stage_settings.tcl
+READING_MARGIN ?= 10
+READING_DIR ?= $(CHECK_DIR)/hold_reading
+READING_TOP = $(READING_BUILD)/mlse_top
+READING_TILE = $(READING_BUILD)/mlse_tile
+READING_PY := python3 scripts/hold_reading.py
+# A window buffer flop's D pin, whose launch legs are the write data, write_position[1] through
+# write_odd, and write_position[7:2] and write_valid through slot_hit
+READING_WRITE_END ?= u_window_buffer.g_chunk[31].g_half[0].half_q[14]$$_DFF_P_/D
+
+# $(call reading_session,STEP,CORNER)
+define reading_session
+@echo "hold reading $(1) $(2) > $(READING_DIR)/$(1)_$(2).log"
+@READING_STEP=$(1) READING_CORNER=$(2) READING_LIBERTY='$(call corner_libs,$(2))' \
+  READING_TILE_LIBERTY=$(READING_TILE)/mlse_tile_$(2).lib READING_DB=$(READING_TOP)/final.odb \
+  READING_SPEF=$(READING_TOP)/final_$(2).spef READING_SDC=$(TOP_SDC) SIGNOFF_MODE=func \
+  READING_CELLS=$(READING_DIR)/cells.txt READING_PATHS=$(READING_DIR)/paths.txt \
+  READING_OUT=$(READING_DIR)/$(1)_$(2).txt $(PNR_RUN) scripts/hold_reading.tcl > $(READING_DIR)/$(1)_$(2).log 2>&1 \
+  || { tail -n 20 $(READING_DIR)/$(1)_$(2).log; exit 1; }
+@grep -E '^port (reference|hold)' $(READING_DIR)/$(1)_$(2).log
+endef
+
+hold-reading:
+	@mkdir -p $(READING_DIR)
+	$(READING_PY) list --def $(READING_TOP)/final.def --pattern '$(CELL_MIX_HOLD_PATTERN)' --out $(READING_DIR)/cells.txt
+	$(call reading_session,cells,SS)
+	$(call reading_session,cells,FF)
+	$(READING_PY) typical --def $(READING_TOP)/final.def --cells $(READING_DIR)/cells_SS.txt \
+	  $(READING_DIR)/cells_FF.txt --also 'input stage to window buffer' \
+	  --extra-end '$(READING_WRITE_END)' --out $(READING_DIR)/paths.txt
+	$(call reading_session,paths,SS)
+	$(call reading_session,paths,FF)
+	$(READING_PY) report --def $(READING_TOP)/final.def --pattern '$(CELL_MIX_HOLD_PATTERN)' \
+	  --cells $(READING_DIR)/cells_SS.txt $(READING_DIR)/cells_FF.txt \
+	  --paths $(READING_DIR)/paths_SS.txt $(READING_DIR)/paths_FF.txt \
+	  --stage-defs $(foreach stage,cts grt route final,$(READING_TOP)/$(stage).def) \
+	  --synth-def $(READING_TOP)/floorplan.def $(foreach lef,$(KIT_LEFS),--lef $(lef)) --block mlse_tile \
+	  --margin $(READING_MARGIN) --name '$(READING_NAME)' --out $(READING_DIR)/reading.rst
+	@sed -n '1,/^Flow hold margin/p' $(READING_DIR)/reading.rst
+
+# The same reference and port slacks in flat timing, across the sixteen tiles
+port-reference: $(FLAT_INPUTS)
+	@mkdir -p $(READING_DIR)
+	$(foreach corner,SS FF,$(call flat_session,scripts/port_reference.tcl,$(corner),func,$(READING_DIR)/flat_$(corner).log,) \
+	  || { tail -n 12 $(READING_DIR)/flat_$(corner).log; exit 1; }$(newline))
+	@grep -hE '^port (reference|hold)' $(foreach corner,SS FF,$(READING_DIR)/flat_$(corner).log)
+
+# Estimates against extraction on the routed top of READING_BUILD, one session for each corner,
+# estimate and pricing
+ESTIMATE_DIR ?= $(READING_DIR)/estimates
+# $(call estimate_session,CORNER,ESTIMATE,PRICING)
+define estimate_session
+@ESTIMATE_CORNER=$(1) ESTIMATE=$(2) ESTIMATE_PRICING=$(3) ESTIMATE_DB=$(READING_TOP)/final.odb \
+  ESTIMATE_SPEF=$(READING_TOP)/final_$(1).spef ESTIMATE_TILE_LIBERTY=$(READING_TILE)/mlse_tile_$(1).lib \
+  ESTIMATE_OUT=$(ESTIMATE_DIR)/$(1)_$(2)_$(3).txt SDC=$(TOP_SDC) SIGNOFF_MODE=func $(LAYOUT_ENV) \
+  $(PNR_RUN) scripts/estimate_check.tcl > $(ESTIMATE_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+  || { tail -n 20 $(ESTIMATE_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+estimate-check:
+	@mkdir -p $(ESTIMATE_DIR)
+	$(foreach corner,SS FF,$(call estimate_session,$(corner),spef,rules)$(newline)$(foreach estimate,placement grt,\
+	  $(foreach pricing,layers rules,$(call estimate_session,$(corner),$(estimate),$(pricing))$(newline))))
+	$(foreach corner,SS FF,python3 scripts/estimate_check.py $(ESTIMATE_DIR)/$(corner)_spef_rules.txt \
+	  $(foreach estimate,placement grt,$(foreach pricing,layers rules,$(ESTIMATE_DIR)/$(corner)_$(estimate)_$(pricing).txt)) \
+	  | tee $(ESTIMATE_DIR)/$(corner).txt$(newline))
+
+# Clock slew at the top's register clock pins at SS, TT and FF on the routed top of READING_BUILD
+clock-slew:
+	@mkdir -p $(READING_DIR)
+	$(foreach corner,SS TT FF,@READING_CORNER=$(corner) READING_LIBERTY='$(call corner_libs,$(corner))' \
+	  READING_TILE_LIBERTY=$(READING_TILE)/mlse_tile_$(corner).lib READING_DB=$(READING_TOP)/final.odb \
+	  READING_SPEF=$(READING_TOP)/final_$(corner).spef READING_SDC=$(TOP_SDC) SIGNOFF_MODE=func \
+	  $(PNR_RUN) scripts/clock_slew.tcl > $(READING_DIR)/clock_slew_$(corner).log 2>&1 \
+	  && grep '^clock slew' $(READING_DIR)/clock_slew_$(corner).log \
+	  || { tail -n 12 $(READING_DIR)/clock_slew_$(corner).log; exit 1; }$(newline))
