@@ -156,11 +156,11 @@ $(eval $(call stamp_rule,$(TOP_DIR)/picture.sha,$(TOP_PLACED_DEF) $(TILE_LEF) fl
   $(OPENROAD) $(IMAGE_SCALE)))
 $(eval $(call stamp_rule,$(TOP_DIR)/scan.sha,$(TOP_DIR)/placed.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/scan.tcl \
   flow/scan_stitch.tcl $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
-$(eval $(call stamp_rule,$(TOP_DIR)/cts.sha,$(TOP_DIR)/scan.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/cts.tcl \
+$(eval $(call stamp_rule,$(TOP_DIR)/cts.sha,$(TOP_DIR)/scan.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/cts.tcl flow/top/clock_pairs.tcl \
   $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,$(TOP_DIR)/grt.sha,$(TOP_DIR)/cts.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/grt.tcl \
   $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
-$(eval $(call stamp_rule,$(TOP_DIR)/route.sha,$(TOP_DIR)/grt.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/route.tcl \
+$(eval $(call stamp_rule,$(TOP_DIR)/route.sha,$(TOP_DIR)/grt.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/route.tcl flow/top/clock_pairs.tcl \
   $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,$(TOP_DIR)/final.sha,$(TOP_DIR)/route.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/final.tcl \
   $(STAGE_COMMON),$(LAYOUT_SETTINGS)))

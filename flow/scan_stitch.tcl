@@ -1,6 +1,12 @@
 # Scan chains stitched by location
 # The stage sets scan_level, scan_first_port and scan_domains, a list of clock
 # ports with the number of chains each gets, in the order of the chain ports.
+# A stage that sets scan_gate_groups to 1 keeps the flops of each clock gate
+# next to each other in one chain, so that a shift hop leaves a gate's own
+# tree only once per gate.
+if {![info exists scan_gate_groups]} {
+  set scan_gate_groups 0
+}
 
 set block [ord::get_db_block]
 
@@ -91,6 +97,87 @@ proc order_flops {flops start} {
   return $order
 }
 
+# Clock gate in front of a flop, before the clock tree is built, or "" for a
+# flop on an ungated clock
+proc flop_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+# Items {flops x y} of a domain: the flops of one clock gate at their centre,
+# or one ungated flop, each flop as {name x y}
+proc gate_items {flops} {
+  set groups {}
+  set items {}
+  foreach flop $flops {
+    set gate [flop_gate [[ord::get_db_block] findInst [lindex $flop 0]]]
+    if {$gate eq ""} {
+      lappend items [list [list $flop] {*}[lrange $flop 1 2]]
+    } else {
+      dict lappend groups $gate $flop
+    }
+  }
+  dict for {gate members} $groups {
+    set xs [lmap flop $members {lindex $flop 1}]
+    set ys [lmap flop $members {lindex $flop 2}]
+    lappend items [list $members [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  return $items
+}
+
+# As split_flops, for items that hold several flops: each cut falls where the
+# flops, not the items, divide evenly.
+proc split_items {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set total 0
+  foreach item $sorted {
+    incr total [llength [lindex $item 0]]
+  }
+  set low [expr {$count / 2}]
+  set target [expr {double($total) * $low / $count}]
+  set cut 0
+  set sum 0
+  foreach item $sorted {
+    set size [llength [lindex $item 0]]
+    if {$sum + $size / 2.0 > $target} {
+      break
+    }
+    incr sum $size
+    incr cut
+  }
+  return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [split_items [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# Nearest neighbour order of the items from the chain's input pin, and of the
+# flops inside each item from where the chain enters it
+proc order_items {items start} {
+  set order {}
+  set at $start
+  foreach item [order_flops $items $start] {
+    set flops [order_flops [lindex $item 0] $at]
+    lappend order {*}$flops
+    set at [lrange [lindex $flops end] 1 2]
+  }
+  return $order
+}
+
 # Output of the tie cell that a scan output port hangs on in the netlist is
 # replaced by the chain's last net, at the input of the port's own buffer.
 proc connect_scan_out {port net} {
@@ -172,7 +259,11 @@ dict for {clock count} $scan_domains {
     error "scan stitch: no flops on $clock"
   }
   set flops [dict get $domain_flops $clock]
-  set groups [split_flops $flops $count]
+  if {$scan_gate_groups} {
+    set groups [split_items [gate_items $flops] $count]
+  } else {
+    set groups [split_flops $flops $count]
+  }
 
   # Groups and ports are paired from north to south.
   set ports {}
@@ -183,14 +274,25 @@ dict for {clock count} $scan_domains {
   set ports [lsort -integer -decreasing -index 2 $ports]
   set centers {}
   foreach group $groups {
-    set ys [lmap flop $group {lindex $flop 2}]
+    if {$scan_gate_groups} {
+      set ys {}
+      foreach item $group {
+        lappend ys {*}[lmap flop [lindex $item 0] {lindex $flop 2}]
+      }
+    } else {
+      set ys [lmap flop $group {lindex $flop 2}]
+    }
     lappend centers [list $group [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
   set centers [lsort -real -decreasing -index 1 $centers]
 
   foreach port_entry $ports center $centers {
     lassign $port_entry chain_port x y
-    set order [order_flops [lindex $center 0] [list $x $y]]
+    if {$scan_gate_groups} {
+      set order [order_items [lindex $center 0] [list $x $y]]
+    } else {
+      set order [order_flops [lindex $center 0] [list $x $y]]
+    }
     if {[llength $order] > $scan_chain_limit} {
       error "scan stitch: [llength $order] flops on scan_in\[$chain_port\], over $scan_chain_limit"
     }

@@ -74,7 +74,9 @@ CELL_MIX_TOP ?= $(BUILD)/mlse_top/final.def
 CELL_MIX_OPTIONS = --lef-dir $(CELL_MIX_LEF_DIR) --hold-pattern '$(CELL_MIX_HOLD_PATTERN)' \
   --slvt-max $(SYNTH_SLVT_MAX_PERCENT)
 
-# The specification bounds the hold buffers of the tile, so the top's share is only reported.
+# Hold cells stay under 8% of the cell area at both levels. The specification bounds the tile's;
+# the top holds the same bar (design review, row H4), and every cell added for hold at the top
+# carries the hold repair's name (make hold-reading lists the others by name).
 cell-mix-tile: $(CELL_MIX_TILE)
 	@mkdir -p $(CHECK_DIR)
 	$(CELL_MIX) $(CELL_MIX_OPTIONS) --hold-max $(HOLD_AREA_MAX_PERCENT) $(CELL_MIX_TILE) \
@@ -82,7 +84,8 @@ cell-mix-tile: $(CELL_MIX_TILE)
 
 cell-mix-top: $(CELL_MIX_TOP)
 	@mkdir -p $(CHECK_DIR)
-	$(CELL_MIX) $(CELL_MIX_OPTIONS) --block mlse_tile $(CELL_MIX_TOP) | tee $(CHECK_DIR)/cell_mix_top.txt
+	$(CELL_MIX) $(CELL_MIX_OPTIONS) --hold-max $(HOLD_AREA_MAX_PERCENT) --block mlse_tile $(CELL_MIX_TOP) \
+	  | tee $(CHECK_DIR)/cell_mix_top.txt
 
 # Checks on the final layouts of both levels
 LEVEL_CHECK_DIR ?= $(CHECK_DIR)

@@ -10,8 +10,14 @@ read_timing_corners $timing_corners [list $::env(TILE_VIEW_DIR)/mlse_tile_CORNER
 read_db $::env(STAGE_DIR)/scan.odb
 read_sdc $::env(SDC)
 set_kit_rules
-set_clock_wire_rc $clock_wire_layer
-set_wire_rc -signal -layers {M6 M7}
+# Wires are priced by the extraction rules alone. On the release 1.1 layout,
+# wires priced on M5 for clocks and on M6 and M7 for signals (any such
+# setting replaces the rules for every net) put the tree 35 to 58 ps late,
+# with up to 30 ps of skew between registers that extraction did not show,
+# and an end point's hold slack was off by 9 to 13 ps (one sigma), against
+# 4 to 7 ps with the rules (make estimate-check). Hold repair here and at
+# global routing then buffered misses that the routed layout did not have.
+run_hook extraction_rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -123,6 +129,10 @@ set views {}
 foreach corner $timing_corners {
   dict set views $corner $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
 }
+# The shift that routing adds came from wires priced apart from the rules;
+# with the rules the estimate is taken as it stands, and the routed stage
+# matches again on extracted wires.
+set clock_match_route_shift 0
 set matched 0
 while {$matched < $clock_match_buffers} {
   set step [match_clock_step matching $views $clock_match_tolerance $clock_delay_buffer $clock_match_route_shift]
@@ -135,6 +145,8 @@ while {$matched < $clock_match_buffers} {
 if {$matched == $clock_match_buffers} {
   error "clock matching: still apart after $matched buffers"
 }
+source $flow_dir/top/clock_pairs.tcl
+match_port_pairs matching $views $clock_delay_buffer {estimate_parasitics -placement}
 
 # Repair with scan_en switching, as in the tile
 unset_case_analysis [get_ports scan_en]

@@ -9,7 +9,8 @@ read_timing_corners $timing_corners [list $::env(TILE_VIEW_DIR)/mlse_tile_CORNER
 read_db $::env(STAGE_DIR)/cts.odb
 read_constraints_after_tree
 set_kit_rules
-set_clock_wire_rc $clock_wire_layer
+# Wires priced by the extraction rules alone, as at the clock tree
+run_hook extraction_rules
 
 # Signals and clocks take M2 to M7, and M1 serves only pin access. Over the
 # tiles only M6 and M7 are free.

@@ -9,7 +9,8 @@ read_timing_corners $timing_corners [list $::env(TILE_VIEW_DIR)/mlse_tile_CORNER
 read_db $::env(STAGE_DIR)/grt.odb
 read_constraints_after_tree
 set_kit_rules
-set_clock_wire_rc $clock_wire_layer
+# Wires priced by the extraction rules alone, as at the clock tree
+run_hook extraction_rules
 unset_case_analysis [get_ports scan_en]
 
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer M2 \
@@ -17,23 +18,26 @@ detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer
 check_routed_antennas route
 
 # Matching on extracted wires
-# The estimates put the top's registers 8 to 30 ps earlier against the tiles
-# than extraction does, so the match of the tree is checked again here and
-# mended one buffer at a time, whose nets are then routed again.
+# The estimates may leave the pairs a little apart from extraction, so the
+# worst port pair is read again here. Past the trigger the top takes steps as
+# at the clock tree, each routed and extracted again.
+source $flow_dir/top/clock_pairs.tcl
 set views {}
 foreach corner $timing_corners {
   dict set views $corner $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
 }
-extract_corner_parasitics route $timing_corners $timing_corners
-set matched 0
-while {[match_clock_step route $views $clock_match_tolerance $clock_delay_buffer 0] ne ""} {
-  if {[incr matched] > $clock_match_buffers} {
-    error "clock matching: still apart after $matched buffers"
-  }
+proc route_again {} {
+  global timing_corners top_top_layer
   detailed_placement
   detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer $top_top_layer
   extract_corner_parasitics route $timing_corners $timing_corners
+}
+extract_corner_parasitics route $timing_corners $timing_corners
+set worst [worst_port_pair $views]
+puts [format "route clock pairs: worst pair %.1f ps" $worst]
+if {$worst > $clock_pair_trigger} {
+  match_port_pairs route $views $clock_delay_buffer route_again
 }
 
 run_hook routed_repair $top_hold_margin $setup_margin

@@ -23,6 +23,13 @@ set scan_first_port [expr {16 * $tile_chains}]
 set top_chains [expr {[llength [get_ports scan_in*]] - $scan_first_port}]
 set scan_domains [list clk_dsp [expr {$top_chains - 1}] clk_ring 1]
 set scan_chain_file $::env(STAGE_DIR)/scan_chains.txt
+# The window buffer's flops hang on 128 clock gates. Stitched by location
+# alone, a chain ran from a flop of one gate to one of the next gate at
+# almost every hop, and each such hop parted from its neighbours at the
+# register tree's upper levels: on the release 1.1 layout 2,668 of the top's
+# 7,728 hold buffers sat on those hops. Each gate's flops now follow each
+# other in one chain.
+set scan_gate_groups 1
 source $flow_dir/scan_stitch.tcl
 
 # Port buffers, now that the chains reach the scan ports. Scan enable switches
