@@ -239,3 +239,80 @@ plan and the released sources.
        comparison of every output in every cycle in both simulators, seen to
        fail on a planted difference in each module
        (make module-equivalence-selftest).
+
+Review of the hold repair of release 1.2
+----------------------------------------
+
+Release 1.2 finds the top's hold cells at their causes and removes them there, with the tile
+unchanged. The plan of that change was reviewed in the same way, against the requirements and the
+release 1.1 sources and run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Two references. The budgets count from ``at_mean_arrival``, the mean
+       of the registers that a view loads: the top's own in the top's
+       sign-off, the whole partition's in flat timing. Release 1.1 had
+       ``out_dec`` at +0.5 ps flat at FF, and margins set from the pt_in gap
+       alone would lower it.
+     - serious
+     - The integration notes give each view's reference with its arrival at
+       SS, TT and FF. The routed top matches its registers to the tiles by
+       the worst port pair, which brings the two means within 5 ps at FF;
+       the flow's hold margin stays 10 ps on every path. Release 1.2:
+       ``out_dec`` +9.5 ps and ``pt_in`` +16.5 ps flat at FF, +50.2 ps and
+       +18.1 ps in sign-off.
+     - Both reference pins and the out_dec and pt_in slacks on the release 1.1
+       and 1.2 databases: make port-reference (flat), make hold-reading (top
+       alone) and sign-off's own slack run; flat hold at FF at least +5 ps in
+       both modes (make flat-timing).
+   * - H2
+     - Lag alone. The trial that moved each window buffer gate up the tree is
+       not explained by the gated flops' lag: the 5% derates on the part
+       that launch and capture do not share, the repair at SS and the
+       write's three launch legs must be read.
+     - serious
+     - Read before any change: each large group's median path clock-expanded
+       at SS and FF, the common point, the CRPR credit, the derate after the
+       common point, the lag, every launch leg, hold time and uncertainty,
+       the columns adding up to the tool's slack (checked by the script).
+       The window buffer's cells turned out to sit on shift hops between
+       gates, and the writes hold none. The trial's layout was not kept and
+       is not rebuilt.
+     - make hold-reading on the release 1.0 and 1.1 layouts (run record *Hold
+       reading of releases 1.0 and 1.1*, committed before the fix).
+   * - H3
+     - Mean arrival. Release 1.0's mean cannot come back without breaking
+       the 30 ps port-register skew across the levels.
+     - serious
+     - No target on the mean. The integration notes' insertion table is
+       redone from the new layout.
+     - make clock-levels at SS, TT and FF (every port-register pair within
+       30 ps) and sign-off's clocks check.
+   * - H4
+     - Counting. Removing the write-path cells alone would leave 6.54%, and
+       delay that a script or the clock tree adds would escape a count by
+       instance name.
+     - serious
+     - The cell-mix check holds the top under 8% again, goal 6.5%. The
+       reading's table equals the check's count, and every other cell that
+       the layout inserted is listed by name (port buffers, slew and setup
+       repair, clock tree, matching): no hold delay comes under another name.
+     - make hold-reading on releases 1.0 (4,702 cells), 1.1 (7,728) and 1.2,
+       each equal to the cell-mix check's count of the same DEF; make
+       cell-mix-top.
+   * - H5
+     - Slew corner. The 54 ps target named no corner; sign-off reads it at
+       TT, SS runs about 15% above, and the fix moves the same leaves.
+     - moderate
+     - The target stands at TT as sign-off reads it; the SS figure is
+       recorded on both layouts.
+     - make clock-slew at SS, TT and FF on releases 1.1 and 1.2; sign-off's
+       clocks check at TT.

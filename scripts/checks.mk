@@ -230,7 +230,7 @@ clock-levels-selftest: $(FLAT_INPUTS)
 	$(call expect_failure,$(SELFTEST_DIR),FF,$(SELFTEST_DIR)/FF.log,clock levels FF: FAIL)
 	@echo "clock levels failed on the bad input"
 
-.PHONY: hold-reading port-reference estimate-check clock-slew
+.PHONY: hold-reading hold-reading-selftest port-reference estimate-check clock-slew
 
 # Reading of the top's hold cells
 # On the routed top of READING_BUILD (this build by default; a release's layout, built from its
@@ -282,9 +282,9 @@ hold-reading:
 # The same reference and port slacks in flat timing, across the sixteen tiles
 port-reference: $(FLAT_INPUTS)
 	@mkdir -p $(READING_DIR)
-	$(foreach corner,SS FF,$(call flat_session,scripts/port_reference.tcl,$(corner),func,$(READING_DIR)/flat_$(corner).log,) \
+	$(foreach corner,SS TT FF,$(call flat_session,scripts/port_reference.tcl,$(corner),func,$(READING_DIR)/flat_$(corner).log,) \
 	  || { tail -n 12 $(READING_DIR)/flat_$(corner).log; exit 1; }$(newline))
-	@grep -hE '^port (reference|hold)' $(foreach corner,SS FF,$(READING_DIR)/flat_$(corner).log)
+	@grep -hE '^port (reference|hold)' $(foreach corner,SS TT FF,$(READING_DIR)/flat_$(corner).log)
 
 # Estimates against extraction on the routed top of READING_BUILD, one session for each corner,
 # estimate and pricing
@@ -315,3 +315,23 @@ clock-slew:
 	  $(PNR_RUN) scripts/clock_slew.tcl > $(READING_DIR)/clock_slew_$(corner).log 2>&1 \
 	  && grep '^clock slew' $(READING_DIR)/clock_slew_$(corner).log \
 	  || { tail -n 12 $(READING_DIR)/clock_slew_$(corner).log; exit 1; }$(newline))
+
+# The report must fail on a reading that leaves out one hold cell, and on a path whose slack does
+# not add up from its columns. Run after hold-reading, on its files.
+hold-reading-selftest:
+	@mkdir -p $(READING_DIR)/selftest
+	head -n -1 $(READING_DIR)/cells_FF.txt > $(READING_DIR)/selftest/cells_FF.txt
+	sed '0,/slack (MET)/s/^\( *\)\([0-9.]*\)\( *slack (MET)\)/\1999.000\3/' $(READING_DIR)/paths_FF.txt \
+	  > $(READING_DIR)/selftest/paths_FF.txt
+	@for fault in cells paths; do \
+	  cells=$(READING_DIR)/cells_FF.txt; paths=$(READING_DIR)/paths_FF.txt; \
+	  if [ $$fault = cells ]; then cells=$(READING_DIR)/selftest/cells_FF.txt; else paths=$(READING_DIR)/selftest/paths_FF.txt; fi; \
+	  status=0; $(READING_PY) report --def $(READING_TOP)/final.def --pattern '$(CELL_MIX_HOLD_PATTERN)' \
+	    --cells $(READING_DIR)/cells_SS.txt $$cells --paths $(READING_DIR)/paths_SS.txt $$paths \
+	    --stage-defs $(foreach stage,cts grt route final,$(READING_TOP)/$(stage).def) \
+	    $(foreach lef,$(KIT_LEFS),--lef $(lef)) --block mlse_tile --margin $(READING_MARGIN) \
+	    --out $(READING_DIR)/selftest/reading.rst > $(READING_DIR)/selftest/$$fault.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "hold reading gave $$status with the fault $$fault"; exit 1; fi; \
+	  grep 'FAIL' $(READING_DIR)/selftest/$$fault.log; \
+	done
+	@echo "hold reading found both faults"

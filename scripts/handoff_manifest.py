@@ -117,8 +117,11 @@ text += ["Timing", "------", ""]
 text += ["Each Liberty view was written in a session of its own corner, from a copy of the constraints without "
          "set_driving_cell, whose cell names the slow library.", ""]
 text += ["The SDC files stand alone: they source no file and read no variable. The constraints count each port "
-         "budget from the clock at a reference register near the mean clock arrival of the block's registers, "
-         "and here each delay counts from the clock at its port instead. An input delay is the budget plus the "
+         "budget from the clock at a reference register near the mean clock arrival of the registers that a "
+         "timing session loads: in the block's own sign-off and in these views, the block's own registers"
+         + (" (the top's, without the tiles')" if level == "mlse_top" else "")
+         + ". Flat timing of the whole partition counts from the mean of every register, the tiles' included "
+         "(integration notes, section Clocks). Here each delay counts from the clock at its port instead. An input delay is the budget plus the "
          "register's arrival and an output delay the budget less it, with its late arrival at SS for the -max "
          "delays (setup) and its early arrival at FF for the -min delays (hold), derates included, as sign-off "
          "times them. The arrivals, in ps, are:", ""]
