@@ -385,6 +385,18 @@ paths or report lines, the cause and the fix.
      -
      - 6,457.5 and 6,254.9
      - Hold reading of releases 1.0 and 1.1
+   * - make-signoff-5
+     - both
+     - make signoff on the release 1.2 layout (commit c2015f7): chains by clock gate, wires priced
+       by the extraction rules at the top's tree and routing, matching by the worst port pair;
+       SIGNOFF PASS at both levels, every own check passed, ``--record``
+     - tile +42.0, top +62.9, flat +31.2
+     - 0
+     - tile +6.4, top +9.9, flat +6.4
+     - top 0 over full capacity (15 tracks into the reserve)
+     - 0 beyond the stock rules
+     - 3,282.3 and 5,938.6
+     - Release 1.2
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

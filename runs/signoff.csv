@@ -15,16 +15,16 @@ mlse_tile,wire_length_um,98891.6
 mlse_top,bench_cycles,992
 mlse_top,bench_input_symbols_per_cycle,10
 mlse_top,bench_output_symbols_per_cycle,10
-mlse_top,cell_area_um2,6254.94
+mlse_top,cell_area_um2,5938.62
 mlse_top,core_area_um2,142273
 mlse_top,die_area_um2,143915
 mlse_top,excepted_endpoints,120
 mlse_top,exceptions,15
-mlse_top,hold_slack_ns,0.009734
+mlse_top,hold_slack_ns,0.009938
 mlse_top,max_delays_ns,1.176
 mlse_top,period_ns,1.176
-mlse_top,power_mw,138.895
-mlse_top,setup_slack_ns,0.069963
+mlse_top,power_mw,138.389
+mlse_top,setup_slack_ns,0.062905
 mlse_top,synth_cells,27674
 mlse_top,timed_endpoints,29864
-mlse_top,wire_length_um,927067
+mlse_top,wire_length_um,940745
