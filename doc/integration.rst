@@ -12,15 +12,15 @@ clk_ring at 100 MHz.
 The behaviour at the ports is specified in the Diabase-MLSE interface
 specification, and the floorplan and budgets are derived in the Diabase-MLSE
 design plan. Each table names the run that its figures come from. These
-notes describe release 1.1, which was signed off with the release bars in run
-release-1.1 (the run record Release 1.1). Release 1.1 gated the clocks of the
-tiles' register files and of the window buffer, and kept the outline, the
-pins and the supply pins of release 1.0. The power, IR, clock arrival and
-scan tables come from run release-1.1. The outline, pin, supply-pin and port
-timing tables come from run release-1.0: the outline and the pins are
-unchanged, but the port figures of release 1.1 differ by a few ps, because
-the clock's mean arrival moved (see Clocks), and its hand-off views hold
-them.
+notes describe release 1.2, whose layout was signed off in run make-signoff-5
+(the run record Release 1.2). Release 1.2 changed only the top's layout, to
+remove its hold cells at their causes; the tile, the outline, the pins and the
+supply pins are those of release 1.1, and the tile's of release 1.0's outline.
+The power, IR, clock arrival and scan tables come from run make-signoff-5.
+The outline, pin, supply-pin and port timing tables come from run
+release-1.0: the outline and the pins are unchanged, but the port figures of
+later releases differ by a few ps, because the clock's mean arrival moved (see
+Clocks), and their hand-off views hold them.
 
 
 Outline
@@ -154,7 +154,7 @@ Release 1.0 needed M8 every 20 um, because at 40 um its top dropped 1.719%,
 over its share (run record ir-feed). At 20 um release 1.1's top drops 1.026%
 on VDD and 0.843% on VSS.
 
-.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run release-1.1)
+.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run make-signoff-5)
    :header-rows: 1
 
    * - Part
@@ -168,20 +168,20 @@ on VDD and 0.843% on VSS.
    * - Top, from its M7 pins to the tiles' M5 pins
      - 1.5%
      - 1.360% (9.5 mV, at ``u_tile_r0_c2``)
-     - 1.248% (8.7 mV, at ``u_tile_r3_c1``)
+     - 1.247% (8.7 mV, at ``u_tile_r3_c1``)
    * - Block, tile and top together
      - 3%
-     - 1.713%
-     - 1.497%
+     - 1.712%
+     - 1.496%
    * - Left for the chip's grid of the specification's 3% per rail
      - none
-     - 1.287% (9.0 mV)
-     - 1.503% (10.5 mV)
+     - 1.288% (9.0 mV)
+     - 1.504% (10.5 mV)
 
 The budgets give the whole of the specification's 3% per rail to the tile and
 the top, so on paper nothing is left for the chip's grid. On the measured
-drops the chip's grid, from its bumps down to its M8 straps, can take 1.287%
-on VDD and 1.503% on VSS. Once the chip's M8 pitch and offsets are known, the
+drops the chip's grid, from its bumps down to its M8 straps, can take 1.288%
+on VDD and 1.504% on VSS. Once the chip's M8 pitch and offsets are known, the
 block's IR check should be run again with the real crossings as its feed
 points (``make supply-points`` writes them from the top's grid).
 
@@ -196,16 +196,27 @@ them as unrelated at the pins.
 
 Inside, one tree reaches the top's own registers and the sixteen tile clock
 gates, and each tile's tree starts at its gate. The tiles' registers arrive
-on average at 430.4 ps at SS and 279.0 ps at FF, against 435.5 ps and
-263.1 ps at the top's registers on the tiles' ports (layout). Half of the
+on average at 421.3 ps at SS and 273.2 ps at FF, against 417.6 ps and
+265.0 ps at the top's registers on the tiles' ports (layout). Half of the
 top's registers, those of the window buffer, sit behind clock gates of their
-own, and arrive 19 ps after the others at SS and 9 ps after them at FF, so
-they move the mean by about half that. The port
-budgets are counted from the mean arrival at the registers, so the chip's
+own, and arrive 10 ps after the others at SS and 5 ps after them at FF. The
+port budgets are counted from the mean arrival at the registers, so the chip's
 clock should reach the block's pin earlier than the chip's registers by
 that mean.
 
-.. list-table:: Clock arrival from the pin to the registers, in ps (run release-1.1)
+Which mean a view counts from depends on the registers it loads. The block's
+own sign-off and its hand-off views count from the top's own registers (the
+table below). Flat timing of the whole partition, which loads the tiles'
+65,456 registers too, counts from the mean of all of them: in the layout
+flow's timing 422.9 ps at SS, 326.9 ps at TT and 271.7 ps at FF, against
+424.9 ps and 271.2 ps for the top's own registers at SS and FF in the same
+timing, so the two references lie within 2 ps of each other (in release 1.1
+they lay 9.6 ps apart at FF, and ``out_dec`` had +0.5 ps of hold flat). A chip
+that times the block flat, or from its hand-off views, sees the same budgets
+to within those 2 ps. The sign-off extraction reads the top's mean about 5 ps
+later than the layout flow's.
+
+.. list-table:: Clock arrival from the pin to the registers, in ps (run make-signoff-5)
    :header-rows: 1
    :widths: 12 8 18 20 22 20
 
@@ -217,40 +228,40 @@ that mean.
      - Port registers, furthest from the mean (sign-off)
    * - clk_dsp
      - SS
-     - 448.4
-     - 238.9 to 503.8
-     - 392.3 to 462.7
-     - 26.7
+     - 430.6
+     - 225.1 to 480.0
+     - 377.5 to 439.6
+     - 16.2
    * - clk_dsp
      - TT
-     - 336.4
+     - 332.5
      - not reported
-     - 295.8 to 346.3
-     - 20.4
+     - 296.2 to 342.0
+     - 15.2
    * - clk_dsp
      - FF
-     - 272.7
-     - 158.1 to 300.7
-     - 239.2 to 286.9
-     - 17.8
+     - 276.6
+     - 151.9 to 308.3
+     - 244.1 to 286.5
+     - 16.1
    * - clk_ring
      - SS
-     - 72.9
-     - 65.3 to 79.0
-     - 55.2 to 59.3
-     - 0.8
+     - 72.8
+     - 65.8 to 79.6
+     - 55.1 to 59.3
+     - 0.5
    * - clk_ring
      - TT
-     - 53.7
+     - 54.2
      - not reported
-     - 43.2 to 46.7
-     - 0.9
+     - 43.6 to 47.0
+     - 0.6
    * - clk_ring
      - FF
-     - 42.9
-     - 38.4 to 46.9
-     - 35.9 to 39.2
-     - 1.0
+     - 43.6
+     - 39.4 to 47.6
+     - 36.6 to 39.5
+     - 0.6
 
 The three arrival columns are measured differently. The sign-off's mean lies
 midway between the early and the late arrival, averaged over the top's own
@@ -258,13 +269,15 @@ registers of the clock (6,165 on clk_dsp, 91 on clk_ring), with the
 constraints' BUFx2 driving the pin. The layout's range covers every sink of
 the top's tree with the 5% early and late derates. The timing view gives the
 rising edge for a 20 ps slew at the pin, with no driver.
-The spread is taken over 1,188 clk_dsp port registers against a limit of
+The spread is taken over 1,189 clk_dsp port registers against a limit of
 58.8 ps (5% of the period), and over 60 clk_ring port registers against
-500 ps. Release 1.0 had its clk_dsp mean at 429.5 ps at SS, 327.5 ps at TT
-and 269.3 ps at FF, so the chip's clock must now reach the pin 18.9, 8.9 and
-3.4 ps earlier for the same budgets. The clock slew at the registers is
-48.1 ps at TT in run release-1.1, on a window buffer flop, against a limit
-of 60 ps.
+500 ps. Release 1.1 had its clk_dsp mean at 448.4 ps at SS, 336.4 ps at TT
+and 272.7 ps at FF, and release 1.0 at 429.5, 327.5 and 269.3 ps, so against
+release 1.1 the chip's clock may now reach the pin 17.8 and 3.9 ps later at
+SS and TT and must reach it 3.9 ps earlier at FF for the same budgets. The
+clock slew at the registers is 41.2 ps at TT in sign-off (the limit of 54 ps
+is read there), on a window buffer flop; the layout flow reads 51.1 ps at SS
+and 37.8 ps at FF.
 
 
 Port timing
@@ -515,7 +528,7 @@ each tile and 24 of the top's own, and holds 71,712 flops in all.
 where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
 ``scan_out[256 + c]`` carry top chain c.
 
-.. list-table:: Scan chains (layout of run release-1.1)
+.. list-table:: Scan chains (layout of run make-signoff-5)
    :header-rows: 1
 
    * - Ports
@@ -529,7 +542,7 @@ where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
    * - 256 to 278
      - top chains 0 to 22
      - clk_dsp
-     - 268, or 269 in top chain 17 (port 273)
+     - 251 to 275, kept whole by clock gate
    * - 279
      - top chain 23
      - clk_ring
@@ -537,7 +550,7 @@ where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
 
 For shifting, both clocks run at 10 ns and ``scan_en`` is high, which also
 opens every clock gate: the tiles' gates, the gates of the tiles' register
-files and those of the window buffer. 269 shift cycles (2.69 us) load all chains.
+files and those of the window buffer. 275 shift cycles (2.75 us) load all chains.
 Each flop drives the next one's scan input from its inverted output, so the
 polarity along a chain alternates and is taken from the netlist, which holds
 the order. The layout flow also lists each chain with its clock and length in
@@ -563,7 +576,7 @@ counts with the 7.62 mW of the tile bench's back-to-back run, in which every
 burst comes as soon as the tile can take it, while at the workload's rate a
 tile is busy about 88% of the time. The tiles' share is therefore on the high side.
 
-.. list-table:: Power at TT, bench workload, in mW (run release-1.1)
+.. list-table:: Power at TT, bench workload, in mW (run make-signoff-5)
    :header-rows: 1
 
    * - Part
@@ -571,9 +584,9 @@ tile is busy about 88% of the time. The tiles' share is therefore on the high si
      - Clock tree
      - Leakage
    * - Top's own cells
-     - 16.94
-     - 2.65
-     - 0.078
+     - 16.43
+     - 2.43
+     - 0.08
    * - One tile
      - 7.62
      - 1.01
@@ -583,12 +596,14 @@ tile is busy about 88% of the time. The tiles' share is therefore on the high si
      - 16.11
      - 0.59
    * - Block
-     - 138.89
-     - 18.76
-     - 0.66
+     - 138.39
+     - 18.54
+     - 0.67
 
-The workload used 162.3 nJ in 1,168.6 ns. Release 1.0 drew 191.42 mW, and the
-clock gates of the register files and the window buffer make the difference. The clock and leakage sums of the
+The workload used 161.7 nJ in 1,168.6 ns. Release 1.0 drew 191.42 mW, and the
+clock gates of the register files and the window buffer make the difference;
+release 1.1 drew 138.89 mW, and release 1.2's fewer hold cells save the top
+0.5 mW. The clock and leakage sums of the
 block add the top's figures to sixteen times the tile's.
 
 

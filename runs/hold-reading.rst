@@ -37,12 +37,12 @@ clock pins at each corner. The budgets' reference and the port slacks came from 
 The tables that the reading generated are in *Hold cells of release 1.0* and *Hold cells of
 release 1.1* (this folder, under hold-reading). Totals equal the cell-mix check's count on both:
 
-=========  =====  =========  ==============  ========================================
-Release    cells  area, um2  of cell area    not needed at either corner when routed
-=========  =====  =========  ==============  ========================================
-1.0        4,702      391.9  6.07%           2,266 cells, 179.9 um2 (2.79%)
-1.1        7,728      632.2  10.11%          2,390 cells, 179.4 um2 (2.87%)
-=========  =====  =========  ==============  ========================================
+=======  =====  =========  ============  =======================================
+Release  cells  area, um2  of cell area  not needed at either corner when routed
+=======  =====  =========  ============  =======================================
+1.0      4,702  391.9      6.07%         2,266 cells, 179.9 um2 (2.79%)
+1.1      7,728  632.2      10.11%        2,390 cells, 179.4 um2 (2.87%)
+=======  =====  =========  ============  =======================================
 
 Findings
 --------
@@ -64,12 +64,12 @@ release 1.1's chains stepped from a flop of one gate to a flop of another at 2,6
 gates. The path group *window buffer to window buffer* holds 2,668 cells, all on SI pins (release
 1.0: 209). Its median path at FF, from ``g_chunk[29].g_half[1]`` to ``g_chunk[31].g_half[0]``:
 
-====  ==========  ======  =======  ====  ======  ===  =====  ==========  =========  ===========  =====
- at   common      launch  capture  CRPR  derate  lag  data   hold cells  hold time  uncertainty  slack
-====  ==========  ======  =======  ====  ======  ===  =====  ==========  =========  ===========  =====
-SS    clkbuf_5_1   417.8    484.9  43.8    13.6  9.7   76.8        28.9       12.1          8.0   62.3
-FF    clkbuf_5_1   253.4    289.1  25.0     8.1  2.6   39.6        14.6        7.4          8.0   28.1
-====  ==========  ======  =======  ====  ======  ===  =====  ==========  =========  ===========  =====
+==  ==========  ======  =======  ====  ======  ===  ====  ==========  =========  ===========  =====
+at  common      launch  capture  CRPR  derate  lag  data  hold cells  hold time  uncertainty  slack
+==  ==========  ======  =======  ====  ======  ===  ====  ==========  =========  ===========  =====
+SS  clkbuf_5_1  417.8   484.9    43.8  13.6    9.7  76.8  28.9        12.1       8.0          62.3
+FF  clkbuf_5_1  253.4   289.1    25.0  8.1     2.6  39.6  14.6        7.4        8.0          28.1
+==  ==========  ======  =======  ====  ======  ===  ====  ==========  =========  ===========  =====
 
 (ps; launch and capture are the clock arrivals at the two flops, derated; the common point is the
 register tree's buffer ``clkbuf_5_1_0_register_clock``; data is clock to QN; slack = launch -
@@ -86,18 +86,18 @@ mean of estimated less extracted late arrival at the top's registers, its spread
 departure from the mean, which is false skew; hold error: estimated less extracted hold slack over
 every end point):
 
-============================  ===========  =====  ==========  ==========  =====
-Estimate, pricing             clock error  sd     false skew  hold error  sd
-============================  ===========  =====  ==========  ==========  =====
-placement, M5 and M6-M7, SS          43.0   11.4        29.8        -3.1   13.3
-placement, rules, SS                  0.2    2.8         8.6        -0.1    6.6
-global route, M5 and M6-M7, SS       57.6    6.8        21.2         1.5   11.5
-global route, rules, SS               0.0    2.4         6.9         0.0    5.5
-placement, M5 and M6-M7, FF          34.7    9.2        27.3        -3.6   12.3
-placement, rules, FF                  0.2    2.0         6.2         0.2    5.4
-global route, M5 and M6-M7, FF       45.6    6.2        18.6         0.6    8.6
-global route, rules, FF               0.4    1.5         4.9         0.1    4.3
-============================  ===========  =====  ==========  ==========  =====
+==============================  ===========  ====  ==========  ==========  ====
+Estimate, pricing               clock error  sd    false skew  hold error  sd
+==============================  ===========  ====  ==========  ==========  ====
+placement, M5 and M6-M7, SS     43.0         11.4  29.8        -3.1        13.3
+placement, rules, SS            0.2          2.8   8.6         -0.1        6.6
+global route, M5 and M6-M7, SS  57.6         6.8   21.2        1.5         11.5
+global route, rules, SS         0.0          2.4   6.9         0.0         5.5
+placement, M5 and M6-M7, FF     34.7         9.2   27.3        -3.6        12.3
+placement, rules, FF            0.2          2.0   6.2         0.2         5.4
+global route, M5 and M6-M7, FF  45.6         6.2   18.6        0.6         8.6
+global route, rules, FF         0.4          1.5   4.9         0.1         4.3
+==============================  ===========  ====  ==========  ==========  ====
 
 With the layer pricing the tree read 35 to 58 ps late and up to 30 ps of skew that extraction did
 not show, and an end point's hold slack was off by 9 to 13 ps (one sigma); hold repair buffered
@@ -118,17 +118,17 @@ cells, 46.5 ps of slack). This is the budget's own cost and no change of the tre
 **References.** Each view picks its own reference pin, the register nearest the mean arrival of
 the registers it loads:
 
-=====================  ======  ====================================================  =======  =======  ======
-View                   corner  reference pin                                         mean     out_dec  pt_in
-=====================  ======  ====================================================  =======  =======  ======
-1.0, top alone         FF      ``u_window_buffer.chunk_store[50][9]``                  264.5     43.6     2.0
-1.1, top alone         FF      ``u_window_buffer.g_chunk[37].g_half[0].half_q[0]``     267.0     27.2    18.3
-1.1, sign-off          FF      ``u_window_buffer.g_chunk[37].g_half[0].half_q[0]``     272.7     52.4    19.9
-1.1, flat              FF      ``u_tile_r0_c3/u_ctrl.buffer[107]``                     276.5      0.5    25.1
-1.1, top alone         SS      ``u_input_stage.gen_derotator[5]...sum_quadrature_q``   441.5     62.1    52.6
-1.1, sign-off          SS      ``u_input_stage.beat_samples[4]``                       448.4    101.8    54.5
-1.1, flat              SS      ``u_tile_r3_c3/u_decision_rf...entry_q[0]``             432.7     42.7    41.3
-=====================  ======  ====================================================  =======  =======  ======
+==============  ======  =====================================================  =====  =======  =====
+View            corner  reference pin                                          mean   out_dec  pt_in
+==============  ======  =====================================================  =====  =======  =====
+1.0, top alone  FF      ``u_window_buffer.chunk_store[50][9]``                 264.5  43.6     2.0
+1.1, top alone  FF      ``u_window_buffer.g_chunk[37].g_half[0].half_q[0]``    267.0  27.2     18.3
+1.1, sign-off   FF      ``u_window_buffer.g_chunk[37].g_half[0].half_q[0]``    272.7  52.4     19.9
+1.1, flat       FF      ``u_tile_r0_c3/u_ctrl.buffer[107]``                    276.5  0.5      25.1
+1.1, top alone  SS      ``u_input_stage.gen_derotator[5]...sum_quadrature_q``  441.5  62.1     52.6
+1.1, sign-off   SS      ``u_input_stage.beat_samples[4]``                      448.4  101.8    54.5
+1.1, flat       SS      ``u_tile_r3_c3/u_decision_rf...entry_q[0]``            432.7  42.7     41.3
+==============  ======  =====================================================  =====  =======  =====
 
 (ps; mean arrival of clk_dsp and the worst hold slack of out_dec and of pt_in.) The flat mean at
 FF lies 3.8 ps after sign-off's, since the tiles' 65,456 registers arrive later than the top's.

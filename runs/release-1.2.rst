@@ -81,7 +81,9 @@ in_i, in_q, in_phase to input stage           263           671           586
 window buffer to window buffer (SI pins)      209           2,668         100
 tiles to collector and to scan_out            1,206         588           187
 every other group                             1,328         1,268         556
-Inserted at the tree, global route, route     1,772, 2,345, 585  4,215, 2,286, 1,227  2,870, 660, 324
+Inserted at the tree                          1,772         4,215         2,870
+Inserted at global route                      2,345         2,286         660
+Inserted at detailed route                    585           1,227         324
 Needed at neither corner when routed          2,266         2,390         458
 Top cell area, um2                            6,457.5       6,254.9       5,938.6
 ============================================  ============  ============  ============
@@ -98,13 +100,13 @@ Clock arrival and references
 Clock arrival at the top's registers, flat, in ps (make clock-levels; release 1.0 and 1.1 from their
 records):
 
-======  ==========  =============  =============  =============  ===========  =================
-Corner  1.0, all    1.1 ungated    1.1 gated      1.1 all        1.2 ungated  1.2 gated, all
-======  ==========  =============  =============  =============  ===========  =================
-SS      424.5       432.0          451.1          441.5          419.8        430.0, 424.9
-TT      322.7       324.1          336.5          330.3          323.6        330.4, 327.0
-FF      264.5       262.6          271.3          267.0          268.6        273.8, 271.2
-======  ==========  =============  =============  =============  ===========  =================
+======  ========  ===========  =========  =======  ===========  ==============
+Corner  1.0, all  1.1 ungated  1.1 gated  1.1 all  1.2 ungated  1.2 gated, all
+======  ========  ===========  =========  =======  ===========  ==============
+SS      424.5     432.0        451.1      441.5    419.8        430.0, 424.9
+TT      322.7     324.1        336.5      330.3    323.6        330.4, 327.0
+FF      264.5     262.6        271.3      267.0    268.6        273.8, 271.2
+======  ========  ===========  =========  =======  ===========  ==============
 
 The gated flops now lag the others by 10.2, 6.8 and 5.2 ps at SS, TT and FF (19.1, 12.4 and 8.7 ps
 in release 1.1). The tiles' registers arrive at 428.5, 329.7 and 272.9 ps (u_tile_r0_c0; 430.4 and
@@ -115,21 +117,21 @@ is no target on the mean, and it does not return to release 1.0's.
 Each view counts the budgets from its own reference, the register nearest the mean arrival of the
 registers it loads (ps; worst hold slack at that corner):
 
-=====================  ======  =======  =============================================  =======  ======
-View                   Corner  Mean     Reference pin                                  out_dec  pt_in
-=====================  ======  =======  =============================================  =======  ======
-1.1, sign-off          FF      272.7    ``u_window_buffer.g_chunk[37].g_half[0]...``    +52.4   +19.9
-1.1, top alone         FF      267.0    ``u_window_buffer.g_chunk[37].g_half[0]...``    +27.2   +18.3
-1.1, flat              FF      276.5    ``u_tile_r0_c3/u_ctrl.buffer[107]``             +0.5    +25.1
-1.2, sign-off          SS      430.6    ``u_window_buffer.g_chunk[18].g_half[0]...``   +109.2   +59.6
-1.2, sign-off          TT      332.5    ``u_window_buffer.g_chunk[49].g_half[1]...``    +72.5   +32.5
-1.2, sign-off          FF      276.6    ``u_pass_stage1.data_out[76]``                  +50.2   +18.1
-1.2, top alone         SS      424.9    ``u_pass_stage2.data_out[37]``                  +83.6   +62.5
-1.2, top alone         FF      271.2    ``u_window_buffer.g_chunk[22].g_half[1]...``    +29.1   +16.7
-1.2, flat              SS      422.9    ``u_tile_r0_c0/g_rotator[0]...sine_q[2]``       +44.9   +58.7
-1.2, flat              TT      326.9    ``u_tile_r3_c3/u_sample_rf...entry_q[3]``       +22.6   +31.0
-1.2, flat              FF      271.7    ``u_tile_r3_c2/u_decision_rf...entry_q[15]``    +9.5    +16.5
-=====================  ======  =======  =============================================  =======  ======
+==============  ======  =====  ============================================  =======  =====
+View            Corner  Mean   Reference pin                                 out_dec  pt_in
+==============  ======  =====  ============================================  =======  =====
+1.1, sign-off   FF      272.7  ``u_window_buffer.g_chunk[37].g_half[0]...``  +52.4    +19.9
+1.1, top alone  FF      267.0  ``u_window_buffer.g_chunk[37].g_half[0]...``  +27.2    +18.3
+1.1, flat       FF      276.5  ``u_tile_r0_c3/u_ctrl.buffer[107]``           +0.5     +25.1
+1.2, sign-off   SS      430.6  ``u_window_buffer.g_chunk[18].g_half[0]...``  +109.2   +59.6
+1.2, sign-off   TT      332.5  ``u_window_buffer.g_chunk[49].g_half[1]...``  +72.5    +32.5
+1.2, sign-off   FF      276.6  ``u_pass_stage1.data_out[76]``                +50.2    +18.1
+1.2, top alone  SS      424.9  ``u_pass_stage2.data_out[37]``                +83.6    +62.5
+1.2, top alone  FF      271.2  ``u_window_buffer.g_chunk[22].g_half[1]...``  +29.1    +16.7
+1.2, flat       SS      422.9  ``u_tile_r0_c0/g_rotator[0]...sine_q[2]``     +44.9    +58.7
+1.2, flat       TT      326.9  ``u_tile_r3_c3/u_sample_rf...entry_q[3]``     +22.6    +31.0
+1.2, flat       FF      271.7  ``u_tile_r3_c2/u_decision_rf...entry_q[15]``  +9.5     +16.5
+==============  ======  =====  ============================================  =======  =====
 
 (Sign-off: its own slack run's reference and output-hold and hold items; top alone: make
 hold-reading, the flow's extraction; flat: make port-reference, the whole partition.) With the
@@ -145,26 +147,46 @@ Flat timing
 
 ``make flat-timing`` across the sixteen tiles (both final netlists, every tile's parasitics):
 
-=====================  ============  ============
-Check                  Release 1.1   Release 1.2
-=====================  ============  ============
-Setup at SS, func      +31.2 ps      +31.2 ps
-Hold at FF, func       +0.5 ps       +6.4 ps
-Setup at SS, shift     +1,002.1 ps   +1,012.1 ps
-Hold at FF, shift      +0.5 ps       +6.4 ps
-=====================  ============  ============
+==================  ===========  ===========
+Check               Release 1.1  Release 1.2
+==================  ===========  ===========
+Setup at SS, func   +31.2 ps     +31.2 ps
+Hold at FF, func    +0.5 ps      +6.4 ps
+Setup at SS, shift  +1,002.1 ps  +1,012.1 ps
+Hold at FF, shift   +0.5 ps      +6.4 ps
+==================  ===========  ===========
 
 Both worst paths of release 1.2 lie inside the tiles, which are unchanged (release 1.1's tile reads
 the same +6.4 ps); the worst path inside the top is +9.5 ps, and ``out_dec`` is +9.5 ps at FF.
 Clock slew at the top's register clock pins (make clock-slew): 51.1 ps at SS, 40.4 ps at TT and
-37.8 ps at FF (release 1.1: 56.0, 47.7 and 44.5 ps). Sign-off reads the limit at TT.
+37.8 ps at FF (release 1.1: 56.0, 47.7 and 44.5 ps). Sign-off reads the limit at TT: 41.2 ps
+(48.1 ps in release 1.1).
 
 
 Power and area
 --------------
 
 Sign-off's power on the bench workload at TT: the block 138.39 mW (release 1.1: 138.89 mW), the
-tile 7.62 mW (unchanged). The top's own cells draw 16.43 mW (16.93 mW). Its cell area is 5,938.6
+tile 7.62 mW (unchanged). ``make power-by-unit``, top units in mW:
+
+========================  =========  =========  ======  ======
+Unit                      1.1 cells  1.2 cells  1.1 mW  1.2 mW
+========================  =========  =========  ======  ======
+input stage               6,978      6,793      3.10    3.07
+window buffer             10,237     7,641      1.93    1.98
+scheduler and row buses   8,663      8,563      1.64    1.64
+collector                 4,911      4,566      1.48    1.44
+pass-through              5,132      4,966      4.54    4.50
+repeaters                 1,038      977        0.64    0.44
+configuration and resets  492        467        0.09    0.09
+clock tree                626        730        2.65    2.43
+tiles                     16         16         121.96  121.96
+ports                     2,434      2,297      0.87    0.85
+------------------------  ---------  ---------  ------  ------
+total                     40,527     37,016     138.89  138.39
+========================  =========  =========  ======  ======
+
+The top's own cells draw 16.43 mW (16.93 mW). Its cell area is 5,938.6
 um2 (6,254.9), with 37,000 cells (40,511), of which 3,854 hold cells (7,728) and 526 clock
 buffers (424).
 
@@ -229,7 +251,7 @@ Top hold cells                 10.11%                5.61%
 Block power, TT, bench         138.89 mW             138.39 mW
 Top IR drop, M8 every 40 um    1.360%                1.360%
 Cross-level pair, worst        27.8 ps (FF)          22.9 ps (SS)
-Top clock slew at TT           48.1 ps               40.4 ps
+Top clock slew at TT           48.1 ps               41.2 ps
 Top global-route overflow      1 track into the      15 tracks into the
                                reserve, none over    reserve, none over
                                full capacity         full capacity

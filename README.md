@@ -36,8 +36,8 @@ c2015f7, recorded in runs/signoff.csv). The run records are in [runs/](runs/runs
 | Hold buffers | under 8% of the cell area at each level (the specification's bound is the tile's) | tile 1.71%, top 5.61% (goal 6.5%) | make-signoff-5 |
 | Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.353%, top 1.360% (fed at M8 every 40 um), together 1.712% | make-signoff-5 |
 | Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 275; all 296 flushed | make-signoff-5 |
-| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 22.9 ps, at SS) | make-signoff-5 |
-| Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 35.5 ps, top 40.4 ps (top at SS 51.1 ps) | make-signoff-5 |
+| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 22.9 ps, at SS); sign-off: port registers within 16.2 ps of the mean | make-signoff-5 |
+| Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 35.5 ps, top 41.2 ps (the layout flow reads the top at 51.1 ps at SS) | make-signoff-5 |
 | Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 15 tracks into the reserve) | make-signoff-5 |
 | DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows carry over from release 1.1 (same layout); the top's new layout: see runs/release-1.2.rst | make-signoff-5 |
 | Power, bench workload, TT | goal 153 mW for the block and at most release 1.1's 138.89 mW; 7.9 mW for a tile | 138.4 mW, of which 16 x 7.62 mW in the tiles | make-signoff-5 |
