@@ -8,10 +8,22 @@ releases 1.0 and 1.1*) found three causes, and the fix takes each at its root. T
 changed: its GDS, LEF, netlist and timing views are byte for byte those of release 1.1, and its
 DRC draws and module proofs carry over. No RTL changed.
 
-Run ``make-signoff-5`` was ``make signoff`` on the layout of commit c2015f7, with ``--record``
-writing ``runs/signoff.csv``. Both levels passed, and every check of our own passed. The release
-itself is one ``make release`` from a clean checkout of the commit that holds this record, whose
-run is recorded in the section Release run.
+Release 1.2 is commit c15c4c2. It was cut by one ``make release`` in a fresh clone of that commit,
+with ``build/`` as a plain folder, an empty environment and an empty HOME, on the 15-core machine
+with nothing else running; the run took 42 minutes. Both levels passed the sign-off command's
+release bars, with the power goals, the record check against ``runs/signoff.csv`` of run
+make-signoff-5 (``make signoff`` on the same layout at commit c2015f7) and nothing pending, and
+every check of our own passed (section Release run). The routed top DEF of the release run is
+byte for byte make-signoff-5's (SHA-256 8f60569b...), and the tile's views are release 1.1's:
+
+=================  ================================================================
+View               SHA-256
+=================  ================================================================
+mlse_tile.lef      6ce0269a9757b17d8d1121057e09c04419933ff9337a9d2580eb038421e567f0
+mlse_tile.v        efdff3e091bb17847792267d29ecdd9cd7b820e83e485c0d84401a80ef219495
+mlse_top.lef       c4662954b580d7aa7e48013b1c8998fa037330d54f2211128959b26dc12b4352
+mlse_top.v         119daa850e748e6704daf7b71bf708912525a07cdc3c7203979070980b2dcd1f
+=================  ================================================================
 
 Causes and fixes
 ----------------
@@ -286,6 +298,64 @@ other seven, (1,30), (1,32), (3,34), (14,9), (14,16), (16,18) and (34,9), are in
 clips read. The draws then run in full in that order, each as ``--only
 drc --seed N`` with its own ``--out``; their results are in the section Release run.
 
+
+Release run
+-----------
+
+Run ``release-1.2``, ``make release`` in a fresh clone of c15c4c2::
+
+   PASS  drc          3 of 3 items passed, 475 s
+         note: the deck ran on 36 of the die's 72 windows; --seed draws others
+         note: 10202 markers lie in 8 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 481 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS mlse_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+   PASS  ir           2 of 2 items passed, 1175 s
+   PASS  drc          3 of 3 items passed, 1553 s
+         note: the deck ran on 294 of the die's 1470 windows; --seed draws others
+         note: 138898 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mlse_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clone stood where no locked limits lie beside it, so the lock check printed "not applicable"
+at both levels in this run (release 1.1's clone had them and passed it). The lock check was run
+on its own in the working checkout of the same commit and passed; the limits in ``signoff/`` are
+unchanged since release 1.1.
+
+Own checks of the release run::
+
+   check_floorplan: tile passed
+   check_floorplan: top passed
+   reset-x rtl top: pass
+   reset-x rtl tile: pass
+   reset-x netlist top: pass
+   reset-x netlist tile: pass
+   CELL MIX PASS  (tile, top)
+   scan shift tile: pass
+   scan shift top: pass
+   flat timing setup SS func: pass, worst slack 31.2 ps
+   flat timing hold FF func: pass, worst slack 6.4 ps
+   flat timing setup SS shift: pass, worst slack 1012.1 ps
+   flat timing hold FF shift: pass, worst slack 6.4 ps
+   clock levels: pass at every corner
+   IR SPLIT PASS
+   tile_sample_rf, tile_decision_rf, mlse_window_buffer: proved and compared: pass
+   hold reading: 3854 hold cells listed; hold reading found both faults
+   port hold flat FF out_dec: worst slack 9.49 ps
+   port hold flat FF pt_in: worst slack 16.54 ps
+   clock slew TT: 40.4 ps
+   handoff read-back: 16 passed, 0 failed
+
+Further DRC draws
+-----------------
+
+After the release run, the top's draws of seeds 29, 33, 12 and 11, chosen from their clips as in
+the section DRC draws, were started on the same layout, four side by side at four cores each.
+Their outcome is recorded when they end; until then only the default draw of make-signoff-5 and
+of the release run has read the new top layout (294 windows, none of the 22).
 
 Open
 ----

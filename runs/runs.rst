@@ -397,6 +397,18 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules
      - 3,282.3 and 5,938.6
      - Release 1.2
+   * - release-1.2
+     - both
+     - make release from a clean checkout of c15c4c2, 42 minutes: SIGNOFF PASS at both levels
+       under the release bars, record 15 and 18 of 15 and 18, every own check passed; top DEF
+       byte for byte make-signoff-5's
+     - tile +42.0, top +62.9, flat +31.2
+     - 0
+     - tile +6.4, top +9.9, flat +6.4
+     - top 0 over full capacity (15 tracks into the reserve)
+     - 0 beyond the stock rules
+     - 3,282.3 and 5,938.6
+     - Release 1.2
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

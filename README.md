@@ -8,7 +8,8 @@ carries a 480-bit bus of a neighbouring partition from north to south.
 
 ![Routed top level, run make-signoff-5](doc/figures/top_final.png)
 
-The picture is the routed top of run `make-signoff-5` (release 1.2's layout): sixteen tiles in four
+The picture is the routed top of run `make-signoff-5` (release 1.2's layout, whose DEF run
+`release-1.2` rebuilt byte for byte): sixteen tiles in four
 rows, the input stage and window buffer in the west strip, the pass-through
 rows in the channels below rows 0 and 2, and the collector in the channel
 between rows 1 and 2. The routed tile of the same run is in
@@ -17,30 +18,31 @@ draws both from a build.
 
 ## Targets
 
-Figures come from run `make-signoff-5`, the `make signoff` of release 1.2's layout (commit
-c2015f7, recorded in runs/signoff.csv). The run records are in [runs/](runs/runs.rst).
+Figures come from run `release-1.2`, the `make release` of release 1.2 from a clean checkout of
+commit c15c4c2. Run `make-signoff-5` (commit c2015f7, the same layout, recorded in
+runs/signoff.csv) gave the same sign-off figures. The run records are in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +42.0 ps, top +62.9 ps, flat +31.2 ps | make-signoff-5 |
-| Hold, FF | slack at least 0 | tile +6.4 ps, top +9.9 ps, flat +6.4 ps | make-signoff-5 |
-| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-5 |
-| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-5 |
-| Tile cells | requirements' estimate 27,000; limits' setting 54,000, which the size check reads as the plan and allows 1.5 times | 18,082 synthesized, 19,529 placed | make-signoff-5 |
-| Top cells of its own | requirements' estimate 15,000; limits' setting 30,000 (45,000 allowed by the size check) | 27,674 synthesized, 37,000 placed | make-signoff-5 |
-| Whole partition | about 447,000 placed | 349,464 placed | make-signoff-5 |
-| Outline (die-area goal) | tile at most 6,402 um2, top at most 143,916 um2 | 6,401.2 and 143,915.1 um2 | make-signoff-5 |
-| Tile utilization | 56% | 55% placed, 57.8% routed (cells and taps) | make-signoff-5 |
-| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | make-signoff-5 |
-| SLVT cells | at most 35% per level | tile 6.1%, top 2.1% | make-signoff-5 |
-| Hold buffers | under 8% of the cell area at each level (the specification's bound is the tile's) | tile 1.71%, top 5.61% (goal 6.5%) | make-signoff-5 |
-| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.353%, top 1.360% (fed at M8 every 40 um), together 1.712% | make-signoff-5 |
-| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 275; all 296 flushed | make-signoff-5 |
-| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 22.9 ps, at SS); sign-off: port registers within 16.2 ps of the mean | make-signoff-5 |
-| Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 35.5 ps, top 41.2 ps (the layout flow reads the top at 51.1 ps at SS) | make-signoff-5 |
-| Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 15 tracks into the reserve) | make-signoff-5 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows carry over from release 1.1 (same layout); the top's new layout: see runs/release-1.2.rst | make-signoff-5 |
-| Power, bench workload, TT | goal 153 mW for the block and at most release 1.1's 138.89 mW; 7.9 mW for a tile | 138.4 mW, of which 16 x 7.62 mW in the tiles | make-signoff-5 |
+| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +42.0 ps, top +62.9 ps, flat +31.2 ps | release-1.2 |
+| Hold, FF | slack at least 0 | tile +6.4 ps, top +9.9 ps, flat +6.4 ps | release-1.2 |
+| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | release-1.2 |
+| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | release-1.2 |
+| Tile cells | requirements' estimate 27,000; limits' setting 54,000, which the size check reads as the plan and allows 1.5 times | 18,082 synthesized, 19,529 placed | release-1.2 |
+| Top cells of its own | requirements' estimate 15,000; limits' setting 30,000 (45,000 allowed by the size check) | 27,674 synthesized, 37,000 placed | release-1.2 |
+| Whole partition | about 447,000 placed | 349,464 placed | release-1.2 |
+| Outline (die-area goal) | tile at most 6,402 um2, top at most 143,916 um2 | 6,401.2 and 143,915.1 um2 | release-1.2 |
+| Tile utilization | 56% | 55% placed, 57.8% routed (cells and taps) | release-1.2 |
+| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | release-1.2 |
+| SLVT cells | at most 35% per level | tile 6.1%, top 2.1% | release-1.2 |
+| Hold buffers | under 8% of the cell area at each level (the specification's bound is the tile's) | tile 1.71%, top 5.61% (goal 6.5%) | release-1.2 |
+| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.353%, top 1.360% (fed at M8 every 40 um), together 1.712% | release-1.2 |
+| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 275; all 296 flushed | release-1.2 |
+| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 22.9 ps, at SS); sign-off: port registers within 16.2 ps of the mean | release-1.2 |
+| Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 35.5 ps, top 41.2 ps (the layout flow reads the top at 51.1 ps at SS) | release-1.2 |
+| Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 15 tracks into the reserve) | release-1.2 |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows carry over from release 1.1 (same layout); the top's new layout: see runs/release-1.2.rst | release-1.2 |
+| Power, bench workload, TT | goal 153 mW for the block and at most release 1.1's 138.89 mW; 7.9 mW for a tile | 138.4 mW, of which 16 x 7.62 mW in the tiles | release-1.2 |
 
 ## Status
 
@@ -52,9 +54,13 @@ tree and routing stages price wires by the extraction rules, and the top is matc
 by its worst port-register pair. The top's hold cells fell from 10.11% to 5.61% of its cell area
 (goal 6.5%, bar 8%), its cell area from 6,254.9 to 5,938.6 um2, flat hold at FF rose from +0.5 to
 +6.4 ps, and the block draws 138.4 mW against 138.89 mW. The tile is byte for byte release 1.1's,
-and no RTL changed. Run `make-signoff-5` (commit c2015f7) ended in SIGNOFF PASS for `mlse_tile`
-and `mlse_top`, and every check of our own passed; the release run from a clean checkout, and the
-top's further DRC draws, are recorded in [runs/release-1.2.rst](runs/release-1.2.rst).
+and no RTL changed. Release 1.2 is commit c15c4c2. One `make release` from a clean checkout of it (run `release-1.2`,
+42 minutes) rebuilt both levels from the RTL to GDS and ended in SIGNOFF PASS for `mlse_tile` and
+`mlse_top` under the release bars, with the power goals, the recorded figures of run
+`make-signoff-5` and an empty pending list, and every check of our own passed. The lock check
+printed N/A in that clone, which had no locked limits beside it, and passed on its own in the
+working checkout. The run record, with the hold cells of releases 1.0, 1.1 and 1.2 and the top's
+further DRC draws, is [runs/release-1.2.rst](runs/release-1.2.rst).
 
 Release 1.1 is commit 08f15bb, which `make release` still builds. It recovered power with clock
 gates on the tile's register files and the top's window buffer: 138.89 mW against 191.4 mW, with
@@ -112,8 +118,8 @@ proofs of the clock-gated modules against release 1.0, the reading of the top's 
 the budgets' reference in flat timing and the clock slew at each corner. It also
 writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, one stand-alone
 SDC per mode) with a manifest in `build/handoff` and reads each back.
-`make release` is the same run with the release bars. It took 77
-minutes on 15 cores for release 1.1, with the machine to itself.
+`make release` is the same run with the release bars. It took 42
+minutes on 15 cores for release 1.2 (77 for release 1.1), with the machine to itself.
 
 ## Tools
 
