@@ -352,16 +352,35 @@ Own checks of the release run::
 Further DRC draws
 -----------------
 
-After the release run, the top's draws of seeds 29, 33, 12 and 11, chosen from their clips as in
-the section DRC draws, were started on the same layout, four side by side at four cores each.
-Their outcome is recorded when they end; until then only the default draw of make-signoff-5 and
-of the release run has read the new top layout (294 windows, none of the 22).
+After the release run, the top's draws of seeds 29, 33, 12 and 11, then 23, 24, 26 and 32, chosen
+from their clips as in the section DRC draws, ran in full on the same layout, four side by side at
+four cores each (2,594 to 2,764 s each). Each passed, with 137,088 to 140,235 markers in the 13
+rules that stock blocks break too and none beyond them. With the default draw they read 980 of the
+top's 1,470 windows, and 15 of the 22 windows that release 1.1's draws had left unread; the other
+seven, (1,30), (1,32), (3,34), (14,9), (14,16), (16,18) and (34,9), lie in none of the clips
+read. The count is from ``scripts/drc_coverage.py`` with the routed DEF:
+
+.. code-block:: text
+
+   build/signoff/mlse_top: 294 windows, 294 distinct so far
+   build/signoff/drc12_top_seed29: 294 windows, 442 distinct so far
+   build/signoff/drc12_top_seed33: 294 windows, 562 distinct so far
+   build/signoff/drc12_top_seed12: 294 windows, 653 distinct so far
+   build/signoff/drc12_top_seed11: 294 windows, 732 distinct so far
+   build/signoff/drc12_top_seed23: 294 windows, 815 distinct so far
+   build/signoff/drc12_top_seed24: 294 windows, 880 distinct so far
+   build/signoff/drc12_top_seed26: 294 windows, 933 distinct so far
+   build/signoff/drc12_top_seed32: 294 windows, 980 distinct so far
+   windows read: 980 of 1470
+   not read, wholly inside 16 mlse_tile: 388 of 806 such windows
+   not read, elsewhere: 102
 
 Open
 ----
 
-- DRC of the new top layout: the draws aimed at the 22 windows are in the section Release run;
-  seven of the 22 lie in none of the clips read.
+- DRC of the new top layout: eight draws besides the default one read 980 of 1,470 windows and 15
+  of the 22 that release 1.1's draws left unread; the other seven lie in none of the clips read,
+  and 102 windows outside the tiles or across their edges are unread on this layout.
 - 458 hold cells (35.6 um2, 0.60% of the top's cell area) are needed at neither corner on the
   routed layout, 187 of them on the tiles' outputs, where global and detailed routing put them;
   the cause was not found.

@@ -409,6 +409,18 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules
      - 3,282.3 and 5,938.6
      - Release 1.2
+   * - drc-draws-6
+     - top
+     - sign-off DRC alone on the release 1.2 layout, seeds 29, 33, 12, 11, 23, 24, 26 and 32,
+       chosen from window clips for the 22 windows release 1.1's draws left unread; with the
+       default draw 980 of 1,470 windows and 15 of the 22 read
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in every draw
+     -
+     - Release 1.2
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -41,7 +41,7 @@ runs/signoff.csv) gave the same sign-off figures. The run records are in [runs/]
 | Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 22.9 ps, at SS); sign-off: port registers within 16.2 ps of the mean | release-1.2 |
 | Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 35.5 ps, top 41.2 ps (the layout flow reads the top at 51.1 ps at SS) | release-1.2 |
 | Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 15 tracks into the reserve) | release-1.2 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows carry over from release 1.1 (same layout); the top's new layout: see runs/release-1.2.rst | release-1.2 |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows carry over from release 1.1 (same layout); the top's new layout 980 of 1,470 windows over nine draws | release-1.2, drc-draws-6 |
 | Power, bench workload, TT | goal 153 mW for the block and at most release 1.1's 138.89 mW; 7.9 mW for a tile | 138.4 mW, of which 16 x 7.62 mW in the tiles | release-1.2 |
 
 ## Status
@@ -78,9 +78,11 @@ the clock gates. The tile keeps its outline and sizes its core inside it.
 What is still open or only partly covered:
 
 - DRC reads a sample of 10 um windows in each run. The tile's 72 windows, all read on release
-  1.1's identical tile, carry over. The top's new layout is read by each run's default draw and by
-  the draws aimed at the 22 windows that release 1.1's draws left unread outside the tiles (run
-  record Release 1.2, section DRC draws); seven of those 22 are in none of the clips read so far.
+  1.1's identical tile, carry over. On the top's new layout the default draw and eight draws
+  aimed at the 22 windows that release 1.1's draws left unread outside the tiles have read 980 of
+  1,470 windows and 15 of the 22, without a marker beyond the stock rules; the other seven are in
+  none of the clips read, and 102 windows outside the tiles or across their edges are unread on
+  this layout (run record Release 1.2, section Further DRC draws).
 - 458 of the top's hold cells (0.60% of its cell area) are needed at neither corner on the routed
   layout, 187 of them on the tiles' outputs; the cause was not found.
 - The input ports' 3,011 hold cells are the budgets' own cost, since no CRPR joins the reference
