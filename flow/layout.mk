@@ -65,7 +65,7 @@ $(eval $(call stamp_rule,$(TILE_DIR)/floorplan.sha,$(TILE_NETLIST) $(TILE_SDC) f
   flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,$(TILE_DIR)/pdn.sha,$(TILE_DIR)/floorplan.odb flow/tile/pdn.tcl \
   $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
-$(eval $(call stamp_rule,$(TILE_DIR)/placed.sha,$(TILE_DIR)/pdn.odb $(TILE_SDC) flow/tile/place.tcl \
+$(eval $(call stamp_rule,$(TILE_DIR)/placed.sha,$(TILE_DIR)/pdn.odb $(TILE_SDC) flow/tile/place.tcl flow/spare_cells.tcl \
   $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,$(TILE_DIR)/scan.sha,$(TILE_DIR)/placed.odb $(TILE_SDC) flow/tile/scan.tcl \
   flow/scan_stitch.tcl $(STAGE_COMMON),$(LAYOUT_SETTINGS)))
@@ -99,7 +99,7 @@ $(TILE_DIR)/floorplan.odb $(TILE_DIR)/floorplan.def &: $(TILE_DIR)/floorplan.sha
 $(TILE_DIR)/pdn.odb $(TILE_DIR)/pdn.def &: $(TILE_DIR)/pdn.sha
 	$(call layout_stage,$(TILE_DIR),flow/tile/pdn.tcl,$(TILE_DIR)/pdn.log,$(TILE_ENV))
 
-$(TILE_DIR)/placed.odb $(TILE_PLACED_DEF) $(TILE_PLACED_NETLIST) &: $(TILE_DIR)/placed.sha
+$(TILE_DIR)/placed.odb $(TILE_PLACED_DEF) $(TILE_PLACED_NETLIST) $(TILE_DIR)/spare_sites.txt &: $(TILE_DIR)/placed.sha
 	$(call layout_stage,$(TILE_DIR),flow/tile/place.tcl,$(TILE_DIR)/place.log,$(TILE_ENV))
 
 $(TILE_DIR)/scan.odb $(TILE_DIR)/scan.def $(TILE_DIR)/scan_chains.txt &: $(TILE_DIR)/scan.sha
@@ -150,7 +150,7 @@ $(eval $(call stamp_rule,$(TOP_DIR)/floorplan.sha,$(TOP_NETLIST) $(TOP_SDC) $(TI
   flow/top/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,$(TOP_DIR)/pdn.sha,$(TOP_DIR)/floorplan.odb flow/top/pdn.tcl \
   $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
-$(eval $(call stamp_rule,$(TOP_DIR)/placed.sha,$(TOP_DIR)/pdn.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/place.tcl \
+$(eval $(call stamp_rule,$(TOP_DIR)/placed.sha,$(TOP_DIR)/pdn.odb $(TOP_SDC) $(TILE_VIEWS) flow/top/place.tcl flow/spare_cells.tcl \
   $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp_rule,$(TOP_DIR)/picture.sha,$(TOP_PLACED_DEF) $(TILE_LEF) flow/picture.tcl,\
   $(OPENROAD) $(IMAGE_SCALE)))
@@ -186,7 +186,7 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.sha | 
 $(TOP_DIR)/pdn.odb $(TOP_DIR)/pdn.def &: $(TOP_DIR)/pdn.sha
 	$(call layout_stage,$(TOP_DIR),flow/top/pdn.tcl,$(TOP_DIR)/pdn.log,$(TOP_ENV))
 
-$(TOP_DIR)/placed.odb $(TOP_PLACED_DEF) $(TOP_PLACED_NETLIST) &: $(TOP_DIR)/placed.sha
+$(TOP_DIR)/placed.odb $(TOP_PLACED_DEF) $(TOP_PLACED_NETLIST) $(TOP_DIR)/spare_sites.txt &: $(TOP_DIR)/placed.sha
 	$(call layout_stage,$(TOP_DIR),flow/top/place.tcl,$(TOP_DIR)/place.log,$(TOP_ENV))
 
 $(TOP_PICTURE): $(TOP_DIR)/picture.sha

@@ -205,6 +205,7 @@ proc connect_scan_out {port net} {
 }
 
 # Tie cells and buffers left without a load
+# Spare cells have no load by design and are dont_touch, so they stay.
 proc remove_dangling_cells {} {
   global block
   set removed 0
@@ -214,6 +215,9 @@ proc remove_dangling_cells {} {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {![string match TIE* $master] && ![is_buffer $inst]} {
+        continue
+      }
+      if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
         continue
       }
       set output [$inst getFirstOutput]

@@ -26,6 +26,10 @@ unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -density $tile_placement_density
 estimate_parasitics -placement
 repair_design
+
+set block [ord::get_db_block]
+set spare_level tile
+source $flow_dir/spare_cells.tcl
 detailed_placement
 check_placement
 

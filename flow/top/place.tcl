@@ -76,6 +76,11 @@ puts "placed pass-through: $moved cells moved to their bits' columns"
 estimate_parasitics -placement
 repair_design
 join_pass_stage_cells
+
+# A spare in a pass-through channel joins that channel's region, so the
+# legalizer keeps it there.
+set spare_level top
+source $flow_dir/spare_cells.tcl
 detailed_placement
 check_placement
 
