@@ -32,7 +32,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 define layout_stage
 @echo "$(2) $(4) > $(3)"
 @$(LAYOUT_ENV) STAGE_DIR=$(1) $(4) $(PNR_RUN) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
-@grep -E '^(tile outline|top outline|scan (swap|stitch)|[a-z]+ timing|[a-z]+ overflow|[a-z]+ (router check|antenna violations|hold repair|port buffers)|route violations|final (cells|utilization|hold buffers|clock)|views clock|clock (balance|pairs)|Design area)' $(3) || true
+@grep -E '^(tile outline|top outline|spare cells|scan (swap|stitch)|[a-z]+ timing|[a-z]+ overflow|[a-z]+ (router check|antenna violations|hold repair|port buffers)|route violations|final (cells|utilization|hold buffers|clock)|views clock|clock (balance|pairs)|Design area)' $(3) || true
 endef
 
 # $(call layout_gds,DESIGN,DEF,LEFS,BLOCK_GDS,GDS,LOG)

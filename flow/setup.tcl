@@ -565,7 +565,7 @@ proc move_to_loads {inst} {
 proc matching_cells {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clock_match|register_clock_root|gate_clock_root)} [$inst getName]]} {
+    if {[regexp {^(clock_match|register_clock_root|gate_clock_root|tile_clock_delay)} [$inst getName]]} {
       lappend names [$inst getName]
     }
   }

@@ -24,6 +24,10 @@ set clock_max_sink_slew 60
 
 # Matching of the top registers on the tiles' port paths to the tiles' registers
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
+
+# A tile whose pairs stand apart from the others' takes delay at its gate in
+# smaller steps.
+set tile_delay_buffer BUFx2_ASAP7_75t_L
 set clock_match_tolerance 8
 
 # The matching reads placement parasitics. Routing then made the top's

@@ -87,3 +87,152 @@ proc match_port_pairs {stage views buffer_cell update} {
   }
   return $best
 }
+
+# Delays for single tiles
+# With the spare cells placed, the top's registers on the east tiles' port
+# paths came up to 30 ps after those tiles at SS and the ones on the west
+# tiles' paths up to 28 ps before theirs, so no one offset of the top's
+# registers brings every pair within the specification's 30 ps. A buffer
+# on a tile gate's clock input moves that tile alone later. The offset of
+# the top's registers and the count of buffers at each gate are chosen
+# together, from the measured size of one step of each, then applied.
+
+# Midpoint and half width of each tile's pair range at each corner
+proc tile_pair_table {views} {
+  set table {}
+  dict for {corner view} $views {
+    foreach tile [dict keys [tile_port_registers]] {
+      lassign [tile_pair_range $tile $corner $view] low high
+      dict set table $tile $corner [list [expr {($low + $high) / 2}] [expr {($high - $low) / 2}]]
+    }
+  }
+  return $table
+}
+
+proc tile_gate {tile} {
+  set net [[[ord::get_db_block] findInst $tile] findITerm clk_dsp]
+  return [[[$net getNet] getFirstOutput] getInst]
+}
+
+proc add_tile_delay {tile buffer_cell} {
+  set block [ord::get_db_block]
+  set gate [tile_gate $tile]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$gate getBBox]
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name tile_clock_delay -net_name tile_clock_delay]
+  set_dont_touch [get_cells [get_full_name $buffer]]
+}
+
+proc remove_tile_delay {tile} {
+  set driver [[[[tile_gate $tile] findITerm CLK] getNet] getFirstOutput]
+  set inst [$driver getInst]
+  if {![string match tile_clock_delay* [$inst getName]]} {
+    error "clock pairs: no delay buffer ahead of [[tile_gate $tile] getName]"
+  }
+  unset_dont_touch [get_cells [$inst getName]]
+  remove_clock_buffer $inst
+}
+
+# Delay buffers that stand ahead of a tile's gate already
+proc tile_delay_count {tile} {
+  set count 0
+  set pin [[tile_gate $tile] findITerm CLK]
+  while {1} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match tile_clock_delay* [[$driver getInst] getName]]} {
+      return $count
+    }
+    incr count
+    set pin [[$driver getInst] findITerm A]
+  }
+}
+
+proc match_tile_delays {stage views offset_cell delay_cell update} {
+  set before [worst_port_pair $views]
+  set base [tile_pair_table $views]
+
+  # One step of the top's registers later, and one buffer at every gate
+  shift_top_registers $stage later $offset_cell
+  uplevel #0 $update
+  set later [tile_pair_table $views]
+  shift_top_registers $stage earlier $offset_cell
+  foreach tile [dict keys $base] {
+    add_tile_delay $tile $delay_cell
+  }
+  uplevel #0 $update
+  set delayed [tile_pair_table $views]
+  foreach tile [dict keys $base] {
+    remove_tile_delay $tile
+  }
+
+  # Best offset, and for it the best count at each tile
+  set best ""
+  foreach offset {0 1 -1 2 -2 3} {
+    set worst 0.0
+    set counts {}
+    dict for {tile corners} $base {
+      set tile_best ""
+      for {set count -[tile_delay_count $tile]} {$count <= 3} {incr count} {
+        set tile_worst 0.0
+        dict for {corner entry} $corners {
+          lassign $entry middle half
+          set step [expr {[lindex [dict get $later $tile $corner] 0] - $middle}]
+          set delay [expr {[lindex [dict get $delayed $tile $corner] 0] - $middle}]
+          set moved [expr {$middle + $offset * $step + $count * $delay}]
+          set tile_worst [expr {max($tile_worst, abs($moved) + $half)}]
+        }
+        if {$tile_best eq "" || $tile_worst < [lindex $tile_best 1] - 0.1} {
+          set tile_best [list $count $tile_worst]
+        }
+      }
+      dict set counts $tile [lindex $tile_best 0]
+      set worst [expr {max($worst, [lindex $tile_best 1])}]
+    }
+    if {$best eq "" || $worst < [lindex $best 1] - 0.1} {
+      set best [list $offset $worst $counts]
+    }
+  }
+  lassign $best offset expected counts
+  puts [format "%s clock pairs: offset %d steps, %d tile delay buffers, worst pair %.1f ps expected" \
+    $stage $offset [tcl::mathop::+ {*}[dict values $counts]] $expected]
+
+  # Applied, then measured
+  set direction [expr {$offset < 0 ? "earlier" : "later"}]
+  for {set step 0} {$step < abs($offset)} {incr step} {
+    shift_top_registers $stage $direction $offset_cell
+  }
+  dict for {tile count} $counts {
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      add_tile_delay $tile $delay_cell
+    }
+    for {set buffer 0} {$buffer > $count} {incr buffer -1} {
+      remove_tile_delay $tile
+    }
+  }
+  uplevel #0 $update
+  set after [worst_port_pair $views]
+  puts [format "%s clock pairs: worst pair %.1f ps with tile delays, %.1f ps before" $stage $after $before]
+  if {$after < $before - 0.1} {
+    return $after
+  }
+
+  # Taken back where the pairs came out no better
+  set back [expr {$offset < 0 ? "later" : "earlier"}]
+  for {set step 0} {$step < abs($offset)} {incr step} {
+    shift_top_registers $stage $back $offset_cell
+  }
+  dict for {tile count} $counts {
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      remove_tile_delay $tile
+    }
+    for {set buffer 0} {$buffer > $count} {incr buffer -1} {
+      add_tile_delay $tile $delay_cell
+    }
+  }
+  uplevel #0 $update
+  set after [worst_port_pair $views]
+  puts [format "%s clock pairs: taken back, worst pair %.1f ps" $stage $after]
+  return $after
+}

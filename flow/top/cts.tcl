@@ -147,6 +147,7 @@ if {$matched == $clock_match_buffers} {
 }
 source $flow_dir/top/clock_pairs.tcl
 match_port_pairs matching $views $clock_delay_buffer {estimate_parasitics -placement}
+match_tile_delays matching $views $clock_delay_buffer $tile_delay_buffer {estimate_parasitics -placement}
 
 # Repair with scan_en switching, as in the tile
 unset_case_analysis [get_ports scan_en]

@@ -37,7 +37,10 @@ extract_corner_parasitics route $timing_corners $timing_corners
 set worst [worst_port_pair $views]
 puts [format "route clock pairs: worst pair %.1f ps" $worst]
 if {$worst > $clock_pair_trigger} {
-  match_port_pairs route $views $clock_delay_buffer route_again
+  set worst [match_port_pairs route $views $clock_delay_buffer route_again]
+}
+if {$worst > $clock_pair_trigger} {
+  match_tile_delays route $views $clock_delay_buffer $tile_delay_buffer route_again
 }
 
 run_hook routed_repair $top_hold_margin $setup_margin
