@@ -85,20 +85,22 @@ if {$spare_level eq "tile"} {
     }
   }
 
-  # North and south margins, over each column and each vertical channel,
-  # where the pass-through ports' repeaters stand
+  # North and south margins, where the pass-through ports' repeaters stand:
+  # over each column, each vertical channel and both ends of the array. The
+  # port buffers at the array's west end stood 40.2 um from the strip's and
+  # the first column's clusters.
+  set west_edge [lindex [dict get $column_edges 0] 0]
+  set east_edge [lindex [dict get $column_edges 3] 1]
   set north [expr {([lindex [dict get $row_edges 0] 1] + $die_height) / 2}]
   set south [expr {[lindex [dict get $row_edges 3] 0] / 2}]
   foreach y [list $north $south] {
-    foreach x [lsort -real [concat $column_x $channel_x]] {
+    foreach x [lsort -real [concat $west_edge $column_x $channel_x $east_edge]] {
       lappend sites [list $x $y margin]
     }
   }
 
   # Strips: nine clusters down the middle of the west strip keep its corners
   # within 38 um, and five along the narrow east strip within 37 um.
-  set west_edge [lindex [dict get $column_edges 0] 0]
-  set east_edge [lindex [dict get $column_edges 3] 1]
   foreach {x count where} [list [expr {$west_edge / 2}] 9 west [expr {($east_edge + $die_width) / 2}] 5 east] {
     for {set step 0} {$step < $count} {incr step} {
       lappend sites [list $x [expr {($step + 0.5) * $die_height / $count}] $where]

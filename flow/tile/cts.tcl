@@ -20,7 +20,7 @@ read_constraints_after_tree
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tile_setup_margin
 set area_before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 puts [format "cts hold repair: %.2f um2 added to %.2f um2" [expr {[cell_area] - $area_before_hold}] $area_before_hold]

@@ -16,7 +16,7 @@ detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -bottom_routing_layer
   -top_routing_layer $tile_top_layer
 check_routed_antennas route
 
-run_hook routed_repair $hold_margin $setup_margin
+run_hook routed_repair $hold_margin $tile_setup_margin
 check_routed_antennas route
 
 set_case_analysis 0 [get_ports scan_en]
