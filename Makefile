@@ -97,7 +97,8 @@ synth-top: $(TOP_NETLIST)
 -include scripts/checks.mk
 -include scripts/module_equivalence.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
-  clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew
+  clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew \
+  spare-reach spare-reach-selftest
 
 # Hand-off views of both levels
 # Each level's folder gets its GDS, LEF abstract, final netlist, Liberty and SPEF at each corner,
@@ -354,8 +355,8 @@ check-placed-top: $(TOP_PLACED_DEF) $(TILE_VIEWS)
 
 # Continuous integration
 # The top's function checks, whose mutants take most of the time, run beside the tile's flow:
-# the tile is placed, checked, proved equal to its RTL and held to its limits, then routed for the
-# views that the top's early run reads.
+# the tile is placed, checked, its spare clusters read, proved equal to its RTL and held to its
+# limits, then routed for the views that the top's early run reads.
 ci:
 	$(MAKE) -j 2 ci-top ci-tile
 
@@ -367,6 +368,7 @@ ci-tile:
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out $(BUILD)/signoff/ci_mlse_tile
 	$(MAKE) check-placed-tile
+	$(MAKE) spare-reach-tile-placed
 	$(MAKE) equivalence-tile
 	$(MAKE) early-tile
 	$(MAKE) check-floorplan-tile

@@ -9,6 +9,8 @@ import re
 import sys
 
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
+# spare cells of the layout flow, spare_CLUSTER_SUFFIX
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+\d*)$")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
 
 VERILOG_TOKEN = re.compile(r"""

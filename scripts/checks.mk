@@ -87,6 +87,68 @@ cell-mix-top: $(CELL_MIX_TOP)
 	$(CELL_MIX) $(CELL_MIX_OPTIONS) --hold-max $(HOLD_AREA_MAX_PERCENT) --block mlse_tile $(CELL_MIX_TOP) \
 	  | tee $(CHECK_DIR)/cell_mix_top.txt
 
+# Spare cell clusters
+# Every cell of the tile must lie within 25 um of a complete cluster, and every top cell outside
+# the tiles within 40 um, so that a metal-only change finds a spare gate close by. Each cluster
+# stays within 2 um of its planned site, and the spares are at least 1% of the placed cells.
+SPARE_REACH := python3 scripts/spare_reach.py
+SPARE_REACH_TILE_UM := 25
+SPARE_REACH_TOP_UM := 40
+SPARE_SITE_UM := 2
+SPARE_SHARE_MIN_PERCENT := 1
+SPARE_STAGES := placed scan final
+SPARE_DIR = $(CHECK_DIR)/spare_reach
+SPARE_TILE = --level tile --sites $(TILE_DIR)/spare_sites.txt --reach $(SPARE_REACH_TILE_UM) \
+  $(foreach lef,$(KIT_LEFS),--lef $(lef))
+SPARE_TOP = --level top --sites $(TOP_DIR)/spare_sites.txt --reach $(SPARE_REACH_TOP_UM) \
+  $(foreach lef,$(KIT_LEFS) $(TILE_LEF),--lef $(lef))
+SPARE_OPTIONS = --site-tolerance $(SPARE_SITE_UM) --share-min $(SPARE_SHARE_MIN_PERCENT)
+
+.PHONY: spare-reach spare-reach-tile-placed spare-reach-selftest
+
+# A failed DEF is noted and the others still run, so every report is printed.
+# $(call spare_reach,NAME,DEF,LEVEL_OPTIONS)
+define spare_reach
+@echo "spare reach $(1) > $(SPARE_DIR)/$(1).txt"
+@$(SPARE_REACH) check --def $(2) $(3) $(SPARE_OPTIONS) > $(SPARE_DIR)/$(1).txt || echo $(1) >> $(SPARE_DIR)/failed
+@grep -vE '^  [A-Z]' $(SPARE_DIR)/$(1).txt
+endef
+
+spare-reach: $(foreach stage,$(SPARE_STAGES),$(TILE_DIR)/$(stage).def $(TOP_DIR)/$(stage).def) \
+  $(TILE_DIR)/spare_sites.txt $(TOP_DIR)/spare_sites.txt $(TILE_LEF)
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(SPARE_DIR)/failed
+	$(foreach stage,$(SPARE_STAGES),$(call spare_reach,tile_$(stage),$(TILE_DIR)/$(stage).def,$(SPARE_TILE))$(newline))
+	$(foreach stage,$(SPARE_STAGES),$(call spare_reach,top_$(stage),$(TOP_DIR)/$(stage).def,$(SPARE_TOP))$(newline))
+	@if [ -e $(SPARE_DIR)/failed ]; then echo "spare reach: FAIL on $$(paste -sd, $(SPARE_DIR)/failed)"; exit 1; fi
+	@echo "spare reach: pass on every DEF"
+
+spare-reach-tile-placed: $(TILE_PLACED_DEF) $(TILE_DIR)/spare_sites.txt
+	@mkdir -p $(SPARE_DIR)
+	$(SPARE_REACH) check --def $(TILE_PLACED_DEF) $(SPARE_TILE) $(SPARE_OPTIONS) | tee $(SPARE_DIR)/tile_placed.txt
+
+# Each copy of the placed tile must fail for its own reason: cluster 5 without its XOR gate, the
+# same cluster moved 5 um east, and one of its NAND gate's inputs on cluster 6's high tie.
+SPARE_FAULTS := removed:'cluster 5 is incomplete: no spare_5_xor2' \
+  moved:'from its planned site' \
+  retied:'spare_5_nand2/A is on spare_6_hi, not on a tie net of its own cluster'
+
+spare-reach-selftest: $(TILE_PLACED_DEF) $(TILE_DIR)/spare_sites.txt
+	@mkdir -p $(SPARE_DIR)/selftest
+	$(SPARE_REACH) check --def $(TILE_PLACED_DEF) $(SPARE_TILE) $(SPARE_OPTIONS) > $(SPARE_DIR)/selftest/good.txt \
+	  || { cat $(SPARE_DIR)/selftest/good.txt; echo "spare reach selftest: the placed tile itself fails"; exit 1; }
+	@for case in $(SPARE_FAULTS); do \
+	  fault=$${case%%:*}; message=$${case#*:}; \
+	  $(SPARE_REACH) break --def $(TILE_PLACED_DEF) --fault $$fault --out $(SPARE_DIR)/selftest/$$fault.def; \
+	  status=0; $(SPARE_REACH) check --def $(SPARE_DIR)/selftest/$$fault.def $(SPARE_TILE) $(SPARE_OPTIONS) \
+	    > $(SPARE_DIR)/selftest/$$fault.txt || status=$$?; \
+	  grep -E '^(error|SPARE)' $(SPARE_DIR)/selftest/$$fault.txt; \
+	  if [ $$status -ne 1 ]; then echo "spare reach gave $$status with the fault $$fault"; exit 1; fi; \
+	  grep -qF "$$message" $(SPARE_DIR)/selftest/$$fault.txt \
+	    || { echo "spare reach failed on $$fault without '$$message'"; exit 1; }; \
+	done
+	@echo "spare reach found every fault"
+
 # Checks on the final layouts of both levels
 LEVEL_CHECK_DIR ?= $(CHECK_DIR)
 TILE_FINAL_NETLIST := $(TILE_DIR)/final.v
