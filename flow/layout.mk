@@ -266,6 +266,24 @@ check-final-tile: $(TILE_DIR)/final.def
 check-final-top: $(TOP_DIR)/final.def $(TILE_LEF)
 	$(call check_floorplan,top,$(TOP_DIR)/final.def,$(KIT_LEFS) $(TILE_LEF))
 
+# A flop without scan fails unless it is a spare whose data and clock hang on its own cluster's
+# low tie, so a plain flop added to the design and a spare flop clocked from another cluster's tie
+# must each fail for that reason.
+FLOOR_FLOP_FAULTS := plain_flop:'fault_plain_flop (DFFHQNx1_ASAP7_75t_L) is no scan flop' \
+  spare_clock:'spare_1_flop0 is a flop without scan whose CLK is on spare_2_lo'
+
+# $(call floorplan_flop_faults,LEVEL,DEF,LEFS)
+define floorplan_flop_faults
+@mkdir -p $(CHECK_DIR)/floorplan_selftest
+@for case in $(FLOOR_FLOP_FAULTS); do \
+  fault=$${case%%:*}; message=$${case#*:}; log=$(CHECK_DIR)/floorplan_selftest/$(1)_$$fault.log; \
+  status=0; $(call check_floorplan,$(1),$(2),$(3),CHECK_FAULT=$$fault) > $$log 2>&1 || status=$$?; \
+  grep -E '^(MISS|check_floorplan: $(1) )' $$log; \
+  if [ $$status -ne 1 ]; then echo "check_floorplan gave $$status on the $(1) with the fault $$fault"; exit 1; fi; \
+  grep -qF "$$message" $$log || { echo "check_floorplan failed on $$fault without '$$message'"; exit 1; }; \
+done
+endef
+
 # On the routed top the check must also find a chain with flops of two clocks and one that ends
 # on a synchronizer's first stage.
 check-final-selftest: $(TOP_DIR)/final.def $(TILE_LEF)
@@ -273,6 +291,7 @@ check-final-selftest: $(TOP_DIR)/final.def $(TILE_LEF)
 	  status=0; $(call check_floorplan,top,$(TOP_DIR)/final.def,$(KIT_LEFS) $(TILE_LEF),CHECK_FAULT=$$fault) || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check_floorplan gave $$status on the routed top with the fault $$fault"; exit 1; fi; \
 	done
+	$(call floorplan_flop_faults,top,$(TOP_DIR)/final.def,$(KIT_LEFS) $(TILE_LEF))
 	@echo "check_floorplan found every fault of the routed top"
 
 # The check must find a miss (exit 1) in each of these faults, made in a copy of the placed design
@@ -282,6 +301,7 @@ check-floorplan-selftest: $(TILE_PLACED_DEF) $(TOP_PLACED_DEF) $(TILE_LEF)
 	  status=0; $(call check_floorplan,tile,$(TILE_PLACED_DEF),$(KIT_LEFS),CHECK_FAULT=$$fault) || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check_floorplan gave $$status on the tile with the fault $$fault"; exit 1; fi; \
 	done
+	$(call floorplan_flop_faults,tile,$(TILE_PLACED_DEF),$(KIT_LEFS))
 	for fault in pin_side pt_column orientation channel; do \
 	  status=0; $(call check_floorplan,top,$(TOP_PLACED_DEF),$(KIT_LEFS) $(TILE_LEF),CHECK_FAULT=$$fault) || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "check_floorplan gave $$status on the top with the fault $$fault"; exit 1; fi; \

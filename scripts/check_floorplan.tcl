@@ -152,6 +152,29 @@ proc source_cell {iterm} {
   return ""
 }
 
+# Why a flop without a scan input is no accepted spare, or "" for a spare
+# whose data and clock both hang on its own cluster's low tie
+proc spare_flop_fault {inst} {
+  if {![regexp {^spare_(\d+)_flop\d+$} [$inst getName] -> index]} {
+    return "no spare"
+  }
+  foreach pin {D CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      return "$pin is open"
+    }
+    set driver [$net getFirstOutput]
+    set source none
+    if {$driver ne "NULL"} {
+      set source [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    }
+    if {[$net getName] ne "spare_${index}_lo" || $source ne "spare_${index}_tielo/L"} {
+      return "$pin is on [$net getName] from $source, not on spare_${index}_lo from spare_${index}_tielo/L"
+    }
+  }
+  return ""
+}
+
 proc side_of {bterm} {
   global die
   set box [$bterm getBBox]
@@ -202,7 +225,7 @@ proc first_chain_flop {} {
 }
 
 proc apply_fault {fault} {
-  global block die level parameters
+  global block core die level parameters
   switch $fault {
     pin_side {
       set bterm [$block findBTerm clk_dsp]
@@ -245,6 +268,21 @@ proc apply_fault {fault} {
       $inst setPlacementStatus PLACED
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + 1080}] $y
+    }
+    plain_flop {
+      set master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+      set inst [odb::dbInst_create $block $master fault_plain_flop]
+      $inst setLocation [$core xMin] [$core yMin]
+      $inst setPlacementStatus PLACED
+    }
+    spare_clock {
+      set flop [$block findInst spare_1_flop0]
+      set other [$block findNet spare_2_lo]
+      if {$flop eq "NULL" || $other eq "NULL"} {
+        error "the fault needs spare clusters 1 and 2"
+      }
+      [$flop findITerm CLK] disconnect
+      [$flop findITerm CLK] connect $other
     }
     chain_clock {
       set flop [first_chain_flop]
@@ -327,6 +365,9 @@ if {[catch {
 
   # Cells
   set cell_area 0.0
+  set spare_area 0.0
+  set spare_cells 0
+  set spare_clusters {}
   set cells {}
   set taps {}
   set blocks {}
@@ -337,10 +378,16 @@ if {[catch {
       lappend blocks $inst
       continue
     }
-    if {$type ni {CORE CORE_WELLTAP}} {
+    if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_WELLTAP}} {
       continue
     }
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_(\d+)_[a-z]+\d*$} [$inst getName] -> index]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+      dict set spare_clusters $index 1
+    }
     if {$type eq "CORE_WELLTAP"} {
       lappend taps $inst
     } else {
@@ -362,6 +409,7 @@ if {[catch {
     } else {
       good [format "utilization: %.1f%% of the core, cells and taps (%.0f of %.0f um2)" $utilization $cell_area $core_area]
     }
+    set spare_base $core_area
   } else {
     set free_area $core_area
     foreach inst $blocks {
@@ -370,7 +418,12 @@ if {[catch {
     }
     good [format "utilization: %.1f%% of the core outside the tiles, the top's own cells and taps" \
       [expr {100.0 * $cell_area / $free_area}]]
+    set spare_base $free_area
   }
+  good [format "spares: %d cells in %d clusters (%.1f um2), utilization %.2f%% with them and %.2f%% without%s" \
+    $spare_cells [dict size $spare_clusters] $spare_area [expr {100.0 * $cell_area / $spare_base}] \
+    [expr {100.0 * ($cell_area - $spare_area) / $spare_base}] \
+    [expr {$level eq "tile" ? [format " (the specification's %.0f%%)" [dict get $targets tile_utilization]] : ""}]]
 
   # Taps
   # Each cell must lie within the distance of a tap in both of its wells. A
@@ -663,11 +716,22 @@ if {[catch {
   set first_port [expr {$level eq "tile" ? 0 : 16 * $parameters(TILE_SCAN_CHAINS)}]
   set scan_flops {}
   set plain_flops 0
+  set spare_flops 0
+  set bad_spares 0
   foreach inst $cells {
     set master [$inst getMaster]
     if {[$inst findITerm SI] ne "NULL"} {
       lappend scan_flops $inst
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set fault [spare_flop_fault $inst]
+      if {$fault eq ""} {
+        incr spare_flops
+        continue
+      } elseif {$fault ne "no spare"} {
+        incr bad_spares
+        miss "spares: [$inst getName] is a flop without scan whose $fault"
+        continue
+      }
       incr plain_flops
       if {$plain_flops <= 5} {
         miss "scan: [$inst getName] ([$master getName]) is no scan flop"
@@ -676,6 +740,9 @@ if {[catch {
   }
   if {$plain_flops > 0} {
     miss "scan: $plain_flops flops without scan"
+  }
+  if {$bad_spares == 0} {
+    good "spares: $spare_flops spare flops without scan, each with its data and clock on its own cluster's low tie"
   }
   set enabled {}
   foreach iterm [fanout_pins [[$block findBTerm scan_en] getNet] SE] {
