@@ -93,18 +93,59 @@ endef
 
 # An asynchronous input has no input delay, and check_setup counts the endpoints behind it as
 # unconstrained although its set_max_delay bounds them; such an endpoint passes only where
-# report_checks finds that bound.
+# report_checks finds that bound. A spare flop's clock pin is unclocked on purpose and passes only
+# on its own cluster's low tie net, driven by that cluster's own tie cell. CHECK_FAULT adds a plain
+# flop without a clock (unclocked_flop) or clocks spare_1_flop0 from cluster 2's tie (spare_clock)
+# in the design as read, for the self test.
 define CHECK_PLACED_TCL
+proc spare_tie_clock {name} {
+    if {![regexp {^(spare_([0-9]+)_flop[0-9]+)/CLK$$} $$name -> flop index]} {
+        return 0
+    }
+    set clock [[[ord::get_db_block] findInst $$flop] findITerm CLK]
+    set net [$$clock getNet]
+    if {$$net eq "NULL" || [$$net getName] ne "spare_$${index}_lo"} {
+        return 0
+    }
+    set driver [$$net getFirstOutput]
+    return [expr {$$driver ne "NULL" && [[$$driver getInst] getName] eq "spare_$${index}_tielo"}]
+}
+
 foreach lib $$::env(CHECK_LIBS) {
     read_liberty $$lib
 }
 read_db $$::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+if {[info exists ::env(CHECK_FAULT)] && $$::env(CHECK_FAULT) ne ""} {
+    switch $$::env(CHECK_FAULT) {
+        unclocked_flop {
+            set flop [odb::dbInst_create $$block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] fault_unclocked_flop]
+            foreach supply {VDD VSS} {
+                [$$flop findITerm $$supply] connect [$$block findNet $$supply]
+            }
+        }
+        spare_clock {
+            foreach tie {spare_1_lo spare_2_lo} {
+                [$$block findNet $$tie] setDoNotTouch 0
+            }
+            set clock [[$$block findInst spare_1_flop0] findITerm CLK]
+            $$clock disconnect
+            $$clock connect [$$block findNet spare_2_lo]
+        }
+        default {
+            error "no fault $$::env(CHECK_FAULT)"
+        }
+    }
+    puts "fault $$::env(CHECK_FAULT) made in the design as read"
+}
 
 puts "constraints: begin"
 read_sdc $$::env(CHECK_SDC)
 puts "constraints: end"
 
 set gaps 0
+set spare_clocks 0
 with_output_to_variable setup_report {check_setup -verbose}
 set kind ""
 foreach line [split $$setup_report "\n"] {
@@ -115,6 +156,10 @@ foreach line [split $$setup_report "\n"] {
         continue
     }
     if {[string match "*missing set_input_delay" $$kind] && $$name in $$::env(CHECK_ASYNC)} {
+        continue
+    }
+    if {[string match "unclocked register*" $$kind] && [spare_tie_clock $$name]} {
+        incr spare_clocks
         continue
     }
     if {[string match "unconstrained endpoint*" $$kind]} {
@@ -135,7 +180,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $$net
 }
 set open 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$$block getInsts] {
     foreach iterm [$$inst getITerms] {
         if {[$$iterm getSigType] in {POWER GROUND} && [$$iterm getNet] eq "NULL"} {
             puts "open supply pin [$$inst getName]/[[$$iterm getMTerm] getName]"
@@ -143,7 +188,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-puts "placed check: $$gaps constraint gaps, $$open open supply pins"
+puts "placed check: $$gaps constraint gaps, $$open open supply pins, $$spare_clocks spare flop clocks on their own ties"
 if {$$gaps || $$open} {
     exit 1
 }
