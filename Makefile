@@ -98,7 +98,7 @@ synth-top: $(TOP_NETLIST)
 -include scripts/module_equivalence.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
   clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew \
-  spare-reach spare-reach-selftest
+  spare-reach spare-reach-selftest check-placed-selftest
 
 # Hand-off views of both levels
 # Each level's folder gets its GDS, LEF abstract, final netlist, Liberty and SPEF at each corner,
@@ -348,6 +348,27 @@ TOP_ASYNC_INPUTS := rst_dsp_n rst_ring_n
 check-placed-tile: $(TILE_PLACED_DEF)
 	$(foreach mode,func shift,$(call check_placed,$(TILE_DIR)/placed.odb,$(TILE_SDC),$(mode),\
 	  $(PLACED_CHECK_LIBS),$(TILE_DIR)/check_placed_$(mode).log,)$(newline))
+
+# The check must find a plain flop without a clock and a spare flop clocked from another
+# cluster's tie, each made in the placed tile as read, among the gaps of the functional mode.
+PLACED_FAULTS := unclocked_flop:'gap: unclocked register/latch pins: fault_unclocked_flop/CLK' \
+  spare_clock:'gap: unclocked register/latch pins: spare_1_flop0/CLK'
+PLACED_SELFTEST_DIR = $(BUILD)/checks/placed_selftest
+
+.PHONY: check-placed-selftest
+check-placed-selftest: $(TILE_PLACED_DEF)
+	$(file >$(TILE_DIR)/check_placed_selftest.tcl,$(CHECK_PLACED_TCL))
+	@mkdir -p $(PLACED_SELFTEST_DIR)
+	@for case in $(PLACED_FAULTS); do \
+	  fault=$${case%%:*}; message=$${case#*:}; log=$(PLACED_SELFTEST_DIR)/$$fault.log; \
+	  status=0; CHECK_FAULT=$$fault CHECK_ODB=$(TILE_DIR)/placed.odb CHECK_SDC=$(TILE_SDC) SIGNOFF_MODE=func \
+	    CHECK_LIBS='$(PLACED_CHECK_LIBS)' CHECK_ASYNC='' $(PNR) -exit -no_splash $(TILE_DIR)/check_placed_selftest.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	  grep -E '^(gap|placed check)' $$log || tail -n 12 $$log; \
+	  if [ $$status -ne 1 ]; then echo "the placed check gave $$status with the fault $$fault"; exit 1; fi; \
+	  grep -qF "$$message" $$log || { echo "the placed check failed on $$fault without '$$message'"; exit 1; }; \
+	done
+	@echo "the placed check found both unclocked flops"
 
 check-placed-top: $(TOP_PLACED_DEF) $(TILE_VIEWS)
 	$(foreach mode,func shift,$(call check_placed,$(TOP_DIR)/placed.odb,$(TOP_SDC),$(mode),\
