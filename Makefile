@@ -151,19 +151,22 @@ handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_FINAL) $(TOP_FINAL) $
 
 # The read-back must fail on each broken copy of a tile view, for the reason named: a constraint on
 # a port that does not exist, an input and an output without their delays, a net taken out of the
-# parasitics and a pin taken out of the abstract. Only the broken file is copied, and the other
-# views are links to the hand-off.
+# parasitics, a pin taken out of the abstract, a spare flop renamed to a plain one and a spare
+# cluster whose low tie cell is renamed, so its flops' clocks come from a cell of no cluster. A
+# renamed cell is renamed in the netlist and the parasitics alike. Only the broken files are
+# copied, and the other views are links to the hand-off.
 SELFTEST_HANDOFF := $(HANDOFF_CHECK)/selftest
 TILE_HANDOFF := $(HANDOFF)/mlse_tile
 
-# $(call handoff_break,CASE,FILE,COMMAND)
+# $(call handoff_break,CASE,FILES,COMMAND)
 define handoff_break
 rm -rf $(SELFTEST_HANDOFF)/$(1)
 mkdir -p $(SELFTEST_HANDOFF)/$(1)
 cp -rs $(abspath $(HANDOFF))/. $(SELFTEST_HANDOFF)/$(1)/
-rm $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
-$(3) $(TILE_HANDOFF)/$(2) > $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
-! cmp -s $(TILE_HANDOFF)/$(2) $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
+$(foreach file,$(2),rm $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(file)
+$(3) $(TILE_HANDOFF)/$(file) > $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(file)
+! cmp -s $(TILE_HANDOFF)/$(file) $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(file)
+)
 endef
 
 # $(call handoff_expect_failure,CASE,READ_OPTIONS,MESSAGE)
@@ -193,6 +196,10 @@ handoff-selftest:
 	$(call handoff_expect_failure,net_without_parasitics,$(TILE_SPEF_READ),has loads and no parasitics)
 	$(call handoff_break,lef_without_pin,mlse_tile.lef,sed '/^  PIN win_valid$$/$(comma)/^  END win_valid$$/d')
 	$(call handoff_expect_failure,lef_without_pin,$(TOP_LEF_READ),win_valid)
+	$(call handoff_break,plain_flop,mlse_tile.v mlse_tile_SS.spef,sed -E 's/ spare_1_flop0( |$$)/ plain_flop\1/')
+	$(call handoff_expect_failure,plain_flop,$(TILE_SDC_READ),unclocked register/latch pins: plain_flop/CLK)
+	$(call handoff_break,foreign_tie,mlse_tile.v mlse_tile_SS.spef,sed -E 's/ spare_1_tielo( |$$)/ fault_tielo\1/')
+	$(call handoff_expect_failure,foreign_tie,$(TILE_SDC_READ),unclocked register/latch pins: spare_1_flop0/CLK)
 	@echo "handoff selftest: the read-back failed on every broken view"
 
 # Feed points of the top's IR analysis

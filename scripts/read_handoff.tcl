@@ -101,7 +101,8 @@ puts "read $run: netlist of $cells cells[expr {$tiles ? ", $tiles of them mlse_t
   [dict size $ports] ports, all in ${level}_$corner.lib"
 
 # Parasitics
-# A driver of a net without loads has no wire, so nothing to annotate.
+# A driver of a net without loads has no wire, so nothing to annotate. An
+# output left open, as on a spare cell, has the net NULL.
 read_cleanly "SPEF" {read_spef $folder/${level}_$corner.spef}
 set report [read_cleanly "annotation" {report_parasitic_annotation -report_unannotated}]
 set section ""
@@ -122,7 +123,7 @@ foreach line [split $report "\n"] {
     if {$pin ne ""} {
       set loads 0
       set net [get_nets -quiet -of_objects $pin]
-      if {$net ne ""} {
+      if {$net ne "" && $net ne "NULL"} {
         set loads [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
       }
     }
@@ -168,6 +169,28 @@ proc falling_edge_only {pin} {
   return [expr {[regexp {\(\S+ v\)} $text] && ![regexp {\(\S+ \^\)} $text]}]
 }
 
+# Spare flops
+# A spare flop's clock is tied low by its own cluster, so check_setup lists it
+# as unclocked. Such a pin passes only on spare_N_lo driven by spare_N_tielo
+# alone, and every other unclocked register pin is a gap.
+set spare_clocks 0
+proc spare_tie_clock {name} {
+  global spare_clocks
+  if {![regexp {^spare_(\d+)_flop\d+/CLK$} $name -> index]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {[llength $net] != 1 || [get_full_name $net] ne "spare_${index}_lo"} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1 || [get_full_name $drivers] ne "spare_${index}_tielo/L"} {
+    return 0
+  }
+  incr spare_clocks
+  return 1
+}
+
 set report [report_of "setup check" {check_setup -verbose}]
 set kind ""
 set gaps {}
@@ -208,7 +231,7 @@ foreach line [split $report "\n"] {
     } else {
       lappend problems "$kind: $name"
     }
-  } else {
+  } elseif {![regexp {^unclocked register/latch pins?$} $kind] || ![spare_tie_clock $name]} {
     lappend problems "$kind: $name"
   }
 }
@@ -227,6 +250,9 @@ if {$bounded_endpoints || [llength $bounded_ports]} {
 }
 if {$gated_endpoints} {
   lappend exceptions "$gated_endpoints behind a clock gate held open, which OpenSTA passes no rising edge through"
+}
+if {$spare_clocks} {
+  lappend exceptions "$spare_clocks spare flop clocks on their own cluster's low tie"
 }
 set summary "read $run: ${level}_$mode.sdc reads cleanly, every endpoint constrained"
 if {[llength $exceptions]} {
