@@ -98,7 +98,7 @@ synth-top: $(TOP_NETLIST)
 -include scripts/module_equivalence.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
   clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew \
-  spare-reach spare-reach-selftest check-placed-selftest
+  spare-reach spare-reach-selftest check-placed-selftest cell-mix-selftest
 
 # Hand-off views of both levels
 # Each level's folder gets its GDS, LEF abstract, final netlist, Liberty and SPEF at each corner,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count, SLVT share and hold buffer area of a netlist or DEF, sized from the kit's LEF."""
+"""Cell count, SLVT share, spare cells and hold buffer area of a netlist or DEF, sized from the kit's LEF."""
 
 import argparse
 import fnmatch
@@ -26,6 +26,21 @@ VERILOG_TOKEN = re.compile(r"""
 
 class ParseError(Exception):
     pass
+
+
+# Spare cluster mix, as the placement stage builds it: instance suffix to master
+
+def read_spare_mix(path):
+    with open(path) as script:
+        text = script.read()
+    mix = re.search(r"^set spare_mix \{(.*?)^\}", text, re.S | re.M)
+    suffix = re.search(r"findMaster \$\{master_name\}(_ASAP7_75t_\w+)\]", text)
+    if not mix or not suffix:
+        raise ParseError(f"{path}: no spare_mix or master suffix found")
+    words = mix.group(1).split()
+    if not words or len(words) % 2:
+        raise ParseError(f"{path}: spare_mix is not a list of suffix and master pairs")
+    return {words[i]: words[i + 1] + suffix.group(1) for i in range(0, len(words), 2)}
 
 
 # LEF sizes
@@ -229,6 +244,9 @@ def main():
     parser.add_argument("--top", help="top module of a netlist with several")
     parser.add_argument("--block", action="append", default=[], help="hardened block, counted apart")
     parser.add_argument("--hold-pattern", default="hold*", help="instance names of hold buffers (glob)")
+    parser.add_argument("--spare-mix", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                            "flow", "spare_cells.tcl"),
+                        help="the placement stage's spare cell script, for the cluster mix")
     parser.add_argument("--slvt-max", type=float, required=True, help="SLVT share of cells, percent")
     parser.add_argument("--hold-max", type=float,
                         help="hold buffer area share, percent, below; without it the share is only reported")
@@ -249,6 +267,7 @@ def main():
             if not os.path.isfile(path):
                 raise ParseError(f"missing file {path}")
         macros = read_lef(lefs)
+        spare_mix = read_spare_mix(options.spare_mix)
 
         if options.design.endswith(".def"):
             top, instances = def_instances(options.design)
@@ -270,7 +289,11 @@ def main():
     hold_count = 0
     hold_area = 0.0
     hold_masters = {}
+    spare_count = 0
+    spare_area = 0.0
+    spare_masters = {}
     unknown = {}
+    false_spares = []
     for master, name in instances:
         if master in options.block:
             blocks += 1
@@ -285,7 +308,14 @@ def main():
         count += 1
         area += size
         by_vt[vt_of(master)] = by_vt.get(vt_of(master), 0) + 1
-        if fnmatch.fnmatchcase(name, options.hold_pattern):
+        spare = SPARE_NAME.match(name)
+        if spare and spare_mix.get(spare.group(2)) != master:
+            false_spares.append(f"{name} ({master})")
+        elif spare:
+            spare_count += 1
+            spare_area += size
+            spare_masters[master] = spare_masters.get(master, 0) + 1
+        elif fnmatch.fnmatchcase(name, options.hold_pattern):
             hold_count += 1
             hold_area += size
             hold_masters[master] = hold_masters.get(master, 0) + 1
@@ -293,10 +323,16 @@ def main():
     failures = []
     for master, name in sorted(unknown.items()):
         failures.append(f"cell {master} (instance {name}) is in no LEF and is not a --block")
+    if false_spares:
+        failures.append(f"{len(false_spares)} cells are named as spares and are no cell of the spare mix, "
+                        f"such as {false_spares[0]}")
     if count == 0:
         failures.append("no standard cell found")
     slvt_share = 100.0 * by_vt.get("SL", 0) / count if count else 0.0
-    hold_share = 100.0 * hold_area / area if area else 0.0
+    # Spares stand outside the hold share on both sides, so they never dilute it.
+    working_area = area - spare_area
+    hold_share = 100.0 * hold_area / working_area if working_area else 0.0
+    spare_share = 100.0 * spare_count / count if count else 0.0
     if slvt_share > options.slvt_max:
         failures.append(f"SLVT share {slvt_share:.1f}% is above {options.slvt_max:g}%")
     if options.hold_max is not None and hold_share >= options.hold_max:
@@ -310,8 +346,14 @@ def main():
         ("blocks", f"{blocks}"),
         ("cell area", f"{area:.1f} um2"),
         ("SLVT share", f"{slvt_share:.1f}% of cells (limit {options.slvt_max:g}%)"),
+        ("spare cells", f"{spare_count} instances spare_N_*, {spare_area:.1f} um2, {spare_share:.2f}% of cells, "
+                        f"{100.0 * spare_area / area if area else 0.0:.2f}% of cell area"),
+    ]
+    for master in sorted(spare_masters):
+        rows.append(("  " + master, f"{spare_masters[master]}"))
+    rows += [
         ("hold buffers", f"{hold_count} instances matching {options.hold_pattern}, {hold_area:.1f} um2"),
-        ("hold share", f"{hold_share:.2f}% of cell area"
+        ("hold share", f"{hold_share:.2f}% of the cell area without spares ({working_area:.1f} um2)"
                        + (f" (below {options.hold_max:g}%)" if options.hold_max is not None else " (no limit)")),
     ]
     for master in sorted(hold_masters):

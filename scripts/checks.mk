@@ -87,6 +87,21 @@ cell-mix-top: $(CELL_MIX_TOP)
 	$(CELL_MIX) $(CELL_MIX_OPTIONS) --hold-max $(HOLD_AREA_MAX_PERCENT) --block mlse_tile $(CELL_MIX_TOP) \
 	  | tee $(CHECK_DIR)/cell_mix_top.txt
 
+# Spares stand apart from the hold share, so a hold buffer renamed as a spare of no cluster mix
+# must fail rather than leave the share.
+.PHONY: cell-mix-selftest
+cell-mix-selftest: $(CELL_MIX_TILE)
+	@mkdir -p $(CHECK_DIR)/cell_mix_selftest
+	sed -E 's/^(\s+- )hold([0-9]+) /\1spare_900_hold\2 /' $(CELL_MIX_TILE) > $(CHECK_DIR)/cell_mix_selftest/hidden_hold.def
+	! cmp -s $(CELL_MIX_TILE) $(CHECK_DIR)/cell_mix_selftest/hidden_hold.def
+	@status=0; $(CELL_MIX) $(CELL_MIX_OPTIONS) --hold-max $(HOLD_AREA_MAX_PERCENT) \
+	  $(CHECK_DIR)/cell_mix_selftest/hidden_hold.def > $(CHECK_DIR)/cell_mix_selftest/hidden_hold.txt || status=$$?; \
+	grep -E '^(error|CELL MIX)' $(CHECK_DIR)/cell_mix_selftest/hidden_hold.txt; \
+	if [ $$status -ne 1 ]; then echo "the cell mix gave $$status on hold buffers named as spares"; exit 1; fi; \
+	grep -qF 'are named as spares and are no cell of the spare mix' $(CHECK_DIR)/cell_mix_selftest/hidden_hold.txt \
+	  || { echo "the cell mix failed without naming the false spares"; exit 1; }
+	@echo "the cell mix found the hold buffers named as spares"
+
 # Spare cell clusters
 # Every cell of the tile must lie within 25 um of a complete cluster, and every top cell outside
 # the tiles within 40 um, so that a metal-only change finds a spare gate close by. Each cluster

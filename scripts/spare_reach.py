@@ -24,21 +24,6 @@ class Failure(Exception):
     pass
 
 
-# Cluster mix, as the placement stage builds it
-
-def read_mix(path):
-    with open(path) as script:
-        text = script.read()
-    mix = re.search(r"^set spare_mix \{(.*?)^\}", text, re.S | re.M)
-    suffix = re.search(r"findMaster \$\{master_name\}(_ASAP7_75t_\w+)\]", text)
-    if not mix or not suffix:
-        raise Failure(f"{path}: no spare_mix or master suffix found")
-    words = mix.group(1).split()
-    if not words or len(words) % 2:
-        raise Failure(f"{path}: spare_mix is not a list of suffix and master pairs")
-    return {words[i]: words[i + 1] + suffix.group(1) for i in range(0, len(words), 2)}
-
-
 # LEF: sizes, classes and signal pins of the macros, sizes of the sites
 
 def read_lef(paths):
@@ -262,7 +247,7 @@ def read_sites(path):
 
 
 def check(options):
-    mix = read_mix(options.mix)
+    mix = check_cell_mix.read_spare_mix(options.mix)
     macros, lef_sites = read_lef(options.lef)
     design = read_def(options.def_file)
     sites = read_sites(options.sites)
@@ -408,7 +393,7 @@ def check(options):
         if distance > options.reach:
             far += 1
             if far <= 5:
-                failures.append(f"{name} ({region}) is {distance:.1f} um from the nearest complete cluster"
+                failures.append(f"{name} ({region}) is {distance:.2f} um from the nearest complete cluster"
                                 f"{'' if index is None else f' ({index})'}, over {options.reach:g} um")
     if far > 5:
         failures.append(f"{far} cells beyond {options.reach:g} um of a complete cluster")
