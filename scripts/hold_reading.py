@@ -5,8 +5,8 @@ list:    the hold cells of a final DEF (instances matching the cell-mix check's 
 typical: from the per-corner cell readings, one typical cell of each path group over a count, as
          "CELL ENDPOINT" lines for the path step of scripts/hold_reading.tcl
 report:  the tables (reStructuredText) by path group, end point, place, stage and corner, with count
-         and area; every other cell that the layout inserted, by name; and each typical path
-         clock-expanded at both corners, with the columns that add up to its slack
+         and area; the spare cells apart; every other cell that the layout inserted, by name; and
+         each typical path clock-expanded at both corners, with the columns that add up to its slack
 
 A cell's path is the worst hold path through its input at that corner. Its stage is the first of
 the stage databases (cts, grt, route, final) that holds it. A corner needs it where the path's
@@ -253,9 +253,15 @@ def decompose(path, listed):
 
 # Steps
 
+def hold_names(components, pattern):
+    """Hold cells as the cell-mix check counts them: matching the pattern, and never a spare."""
+    return sorted(name for name in components
+                  if fnmatch.fnmatchcase(name, pattern) and not check_cell_mix.SPARE_NAME.match(name))
+
+
 def step_list(options):
     components = def_components(options.def_file)
-    names = sorted(name for name in components if fnmatch.fnmatchcase(name, options.pattern))
+    names = hold_names(components, options.pattern)
     with open(options.out, "w") as out:
         out.write(f"# hold cells of {options.def_file}, instances matching {options.pattern}\n")
         for name in names:
@@ -295,22 +301,28 @@ def step_report(options):
         stage_sets[stage] = set(def_components(path))
     readings = {corner: read_cells(path) for corner, path in zip(CORNERS, options.cells)}
     cells = {corner: reading[0] for corner, reading in readings.items()}
-    names = sorted(name for name in components if fnmatch.fnmatchcase(name, options.pattern))
+    names = hold_names(components, options.pattern)
     for corner in CORNERS:
         if set(cells[corner]) != set(names):
             raise Failure(f"the {corner} reading covers {len(cells[corner])} cells, the DEF holds {len(names)}")
     macros = check_cell_mix.read_lef(options.lef)
     size = {}
     cell_area = 0.0
+    spares = {}
     for name, master in components.items():
         if master in options.block:
             continue
         if master not in macros:
             raise Failure(f"{name}: cell {master} in no LEF")
         area, physical = macros[master]
-        if not physical:
+        if physical:
+            continue
+        size[name] = area
+        if check_cell_mix.SPARE_NAME.match(name):
+            count, spare_area = spares.get(master, (0, 0.0))
+            spares[master] = (count + 1, spare_area + area)
+        else:
             cell_area += area
-            size[name] = area
     # the cell-mix check's own count of the same DEF
     _, instances = check_cell_mix.def_instances(options.def_file)
     mix_count = 0
@@ -318,7 +330,7 @@ def step_report(options):
     for master, name in instances:
         if master in options.block or master not in macros or macros[master][1]:
             continue
-        if fnmatch.fnmatchcase(name, options.pattern):
+        if fnmatch.fnmatchcase(name, options.pattern) and not check_cell_mix.SPARE_NAME.match(name):
             mix_count += 1
             mix_area += macros[master][0]
 
@@ -346,12 +358,19 @@ def step_report(options):
     for corner in CORNERS:
         out.append(f"{corner}: {readings[corner][1].lstrip('# ')}")
     out.append("")
+    spare_count = sum(count for count, _ in spares.values())
+    spare_area = sum(area for _, area in spares.values())
     out.append(f"{total_count} hold cells, {total_area:.1f} um2, {100 * total_area / cell_area:.2f}% of the "
-               f"top's cell area ({cell_area:.1f} um2). The cell-mix check counts {mix_count} cells and "
+               f"top's cell area without its {spare_count} spare cells ({cell_area:.1f} um2). The cell-mix check "
+               f"counts {mix_count} cells and "
                f"{mix_area:.1f} um2 on the same DEF: "
                + ("equal." if mix_count == total_count and abs(mix_area - total_area) < 1e-6 else "NOT EQUAL."))
     out.append(f"Flow hold margin {options.margin:g} ps.")
     out.append("")
+    rows = [[master, count, f"{area:.1f}"] for master, (count, area) in sorted(spares.items())]
+    rows.append(["total", spare_count, f"{spare_area:.1f}"])
+    out += [".. table:: Spare cells, counted apart from the hold cells and the cell area", "",
+            indent(table(["master", "cells", "um2"], rows)), ""]
 
     def summary(key_of, label):
         buckets = {}
@@ -390,7 +409,8 @@ def step_report(options):
         synthesized = set(def_components(options.synth_def))
     prefixes = {}
     for name, master in components.items():
-        if name in synthesized or name not in size or fnmatch.fnmatchcase(name, options.pattern):
+        if (name in synthesized or name not in size or fnmatch.fnmatchcase(name, options.pattern)
+                or check_cell_mix.SPARE_NAME.match(name)):
             continue
         if re.match(r"^_\d+_$", name) or "$" in name or name.startswith(("u_", "gen_")):
             continue

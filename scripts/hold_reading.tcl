@@ -57,6 +57,15 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# Spares, which the hold cells never include
+set spare_cells [get_cells -quiet spare_*]
+set listed_spares [lsearch -all -inline -regexp [dict keys $cells] {^spare_\d+_}]
+puts "reading: [llength $spare_cells] spare cells apart from the [dict size $cells] listed cells"
+if {[llength $listed_spares] > 0} {
+  puts "reading: spare cells listed as hold cells, such as [lindex $listed_spares 0]"
+  exit 1
+}
+
 proc cell_of {pin} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
