@@ -9,7 +9,9 @@ At the top a tile input pin is an endpoint of the unit that feeds it (TILE_INPUT
 buffer or inverter that the layout inserted, so any but a synthesis _N_ cell, whose chain of such
 buffers starts at a tile output or ends only on tile inputs of the row buses and decision returns.
 The macro rows of the top's instances.tsv are zero, because sign-off counts each tile with the
-power_mw of the tile's own run instead, and --tile-report adds that figure in the same way.
+power_mw of the tile's own run instead, and --tile-report adds that figure in the same way. The
+spare cells of the layout (spare_N_*) count for 'spare cells' by name, ahead of every other rule;
+with their inputs tied, they draw leakage only.
 """
 
 import argparse
@@ -22,6 +24,9 @@ import re
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_cell_mix  # noqa: E402
+
 TILE_UNITS = [
     ("sample file", ["u_sample_rf"]),
     ("decision banks", ["u_decision_rf"]),
@@ -31,6 +36,7 @@ TILE_UNITS = [
     ("traceback", ["g_traceback[[]*[]]"]),
     ("control", ["u_ctrl"]),
     ("clock tree", []),
+    ("spare cells", []),
 ]
 
 TOP_UNITS = [
@@ -43,6 +49,7 @@ TOP_UNITS = [
     ("configuration and resets", ["u_config_ring", "u_config_dsp", "u_ring_reset_dsp", "u_dsp_reset"]),
     ("clock tree", ["u_tile_gate_r[0-3]_c[0-3]"]),
     ("tiles", ["u_tile_r[0-3]_c[0-3]"]),
+    ("spare cells", []),
 ]
 
 # The scan inputs reach the tiles straight from the top's own ports.
@@ -317,8 +324,15 @@ class Design:
         count = len(self.names)
         unit = [None] * count
 
+        # spares, whose flops' tie nets would otherwise join the clock tree
+        for index, name in enumerate(self.names):
+            if check_cell_mix.SPARE_NAME.match(name):
+                unit[index] = "spare cells"
+
         # registers and tiles by name
         for index, master in enumerate(self.masters):
+            if unit[index] is not None:
+                continue
             named = unit_of_name(self.names[index], self.patterns, self.level)
             if master.register or master.macro:
                 if named is None:
@@ -327,7 +341,7 @@ class Design:
 
         # clock tree, back from the clock pins and then forward along the clock nets
         clock_nets = set()
-        pending = [net for index, master in enumerate(self.masters) if master.clocks
+        pending = [net for index, master in enumerate(self.masters) if master.clocks and unit[index] != "spare cells"
                    for pin, net in self.inputs_of[index] if pin in master.clocks]
         while pending:
             net = pending.pop()
@@ -558,6 +572,10 @@ def main():
         if level == "top":
             added = f"the {tile_mw[3]:.4f} mW of {arguments.tile_report}" if arguments.tile_report else "nothing"
             print(f"\nEach of the {tiles} tiles adds {added} to its zero row in {arguments.instances}.")
+        spare = totals["spare cells"]
+        if spare[0]:
+            print(f"\nThe {spare[0]} spare cells draw {spare[4] * 1e3:.3f} uW of leakage and "
+                  f"{(spare[2] + spare[3]) * 1e3:.3f} uW internal and switching.")
         if listed:
             logic = [f"  {name} ({cell}, {watts * 1e3:.4f} mW)" for name, cell, watts, netlisted in listed if netlisted]
             physical = {}
