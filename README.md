@@ -110,14 +110,15 @@ make ci
 
 This is what `.ci/run` calls. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks on both levels, places the tile and checks
-its constraints and supplies, proves the placed tile equal to its RTL, runs
+its constraints, supplies and spare cell clusters, proves the placed tile equal to its RTL, runs
 the early sign-off on both levels and holds the placed tile to the floorplan
 and scan targets. `make signoff` rebuilds both levels to GDS, runs the whole
 sign-off of each and then the project's own checks: flat timing across all
 sixteen tiles, clock skew across the levels, the scan flush, the four-state
 reset simulation, the floorplan check, the cell mix, the IR split and the
 proofs of the clock-gated modules against release 1.0, the reading of the top's hold cells,
-the budgets' reference in flat timing and the clock slew at each corner. It also
+the budgets' reference in flat timing, the clock slew at each corner and the spare cell
+clusters of both levels (complete, tied, on their sites and within reach of every cell). It also
 writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, one stand-alone
 SDC per mode) with a manifest in `build/handoff` and reads each back.
 `make release` is the same run with the release bars. It took 42
