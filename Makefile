@@ -97,7 +97,8 @@ synth-top: $(TOP_NETLIST)
 -include scripts/checks.mk
 -include scripts/module_equivalence.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
-  clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew
+  clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew \
+  spare-reach spare-reach-selftest check-placed-selftest cell-mix-selftest
 
 # Hand-off views of both levels
 # Each level's folder gets its GDS, LEF abstract, final netlist, Liberty and SPEF at each corner,
@@ -150,19 +151,22 @@ handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_FINAL) $(TOP_FINAL) $
 
 # The read-back must fail on each broken copy of a tile view, for the reason named: a constraint on
 # a port that does not exist, an input and an output without their delays, a net taken out of the
-# parasitics and a pin taken out of the abstract. Only the broken file is copied, and the other
-# views are links to the hand-off.
+# parasitics, a pin taken out of the abstract, a spare flop renamed to a plain one and a spare
+# cluster whose low tie cell is renamed, so its flops' clocks come from a cell of no cluster. A
+# renamed cell is renamed in the netlist and the parasitics alike. Only the broken files are
+# copied, and the other views are links to the hand-off.
 SELFTEST_HANDOFF := $(HANDOFF_CHECK)/selftest
 TILE_HANDOFF := $(HANDOFF)/mlse_tile
 
-# $(call handoff_break,CASE,FILE,COMMAND)
+# $(call handoff_break,CASE,FILES,COMMAND)
 define handoff_break
 rm -rf $(SELFTEST_HANDOFF)/$(1)
 mkdir -p $(SELFTEST_HANDOFF)/$(1)
 cp -rs $(abspath $(HANDOFF))/. $(SELFTEST_HANDOFF)/$(1)/
-rm $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
-$(3) $(TILE_HANDOFF)/$(2) > $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
-! cmp -s $(TILE_HANDOFF)/$(2) $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(2)
+$(foreach file,$(2),rm $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(file)
+$(3) $(TILE_HANDOFF)/$(file) > $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(file)
+! cmp -s $(TILE_HANDOFF)/$(file) $(SELFTEST_HANDOFF)/$(1)/mlse_tile/$(file)
+)
 endef
 
 # $(call handoff_expect_failure,CASE,READ_OPTIONS,MESSAGE)
@@ -192,6 +196,10 @@ handoff-selftest:
 	$(call handoff_expect_failure,net_without_parasitics,$(TILE_SPEF_READ),has loads and no parasitics)
 	$(call handoff_break,lef_without_pin,mlse_tile.lef,sed '/^  PIN win_valid$$/$(comma)/^  END win_valid$$/d')
 	$(call handoff_expect_failure,lef_without_pin,$(TOP_LEF_READ),win_valid)
+	$(call handoff_break,plain_flop,mlse_tile.v mlse_tile_SS.spef,sed -E 's/ spare_1_flop0( |$$)/ plain_flop\1/')
+	$(call handoff_expect_failure,plain_flop,$(TILE_SDC_READ),unclocked register/latch pins: plain_flop/CLK)
+	$(call handoff_break,foreign_tie,mlse_tile.v mlse_tile_SS.spef,sed -E 's/ spare_1_tielo( |$$)/ fault_tielo\1/')
+	$(call handoff_expect_failure,foreign_tie,$(TILE_SDC_READ),unclocked register/latch pins: spare_1_flop0/CLK)
 	@echo "handoff selftest: the read-back failed on every broken view"
 
 # Feed points of the top's IR analysis
@@ -348,14 +356,35 @@ check-placed-tile: $(TILE_PLACED_DEF)
 	$(foreach mode,func shift,$(call check_placed,$(TILE_DIR)/placed.odb,$(TILE_SDC),$(mode),\
 	  $(PLACED_CHECK_LIBS),$(TILE_DIR)/check_placed_$(mode).log,)$(newline))
 
+# The check must find a plain flop without a clock and a spare flop clocked from another
+# cluster's tie, each made in the placed tile as read, among the gaps of the functional mode.
+PLACED_FAULTS := unclocked_flop:'gap: unclocked register/latch pins: fault_unclocked_flop/CLK' \
+  spare_clock:'gap: unclocked register/latch pins: spare_1_flop0/CLK'
+PLACED_SELFTEST_DIR = $(BUILD)/checks/placed_selftest
+
+.PHONY: check-placed-selftest
+check-placed-selftest: $(TILE_PLACED_DEF)
+	$(file >$(TILE_DIR)/check_placed_selftest.tcl,$(CHECK_PLACED_TCL))
+	@mkdir -p $(PLACED_SELFTEST_DIR)
+	@for case in $(PLACED_FAULTS); do \
+	  fault=$${case%%:*}; message=$${case#*:}; log=$(PLACED_SELFTEST_DIR)/$$fault.log; \
+	  status=0; CHECK_FAULT=$$fault CHECK_ODB=$(TILE_DIR)/placed.odb CHECK_SDC=$(TILE_SDC) SIGNOFF_MODE=func \
+	    CHECK_LIBS='$(PLACED_CHECK_LIBS)' CHECK_ASYNC='' $(PNR) -exit -no_splash $(TILE_DIR)/check_placed_selftest.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	  grep -E '^(gap|placed check)' $$log || tail -n 12 $$log; \
+	  if [ $$status -ne 1 ]; then echo "the placed check gave $$status with the fault $$fault"; exit 1; fi; \
+	  grep -qF "$$message" $$log || { echo "the placed check failed on $$fault without '$$message'"; exit 1; }; \
+	done
+	@echo "the placed check found both unclocked flops"
+
 check-placed-top: $(TOP_PLACED_DEF) $(TILE_VIEWS)
 	$(foreach mode,func shift,$(call check_placed,$(TOP_DIR)/placed.odb,$(TOP_SDC),$(mode),\
 	  $(TOP_CHECK_LIBS),$(TOP_DIR)/check_placed_$(mode).log,$(TOP_ASYNC_INPUTS))$(newline))
 
 # Continuous integration
 # The top's function checks, whose mutants take most of the time, run beside the tile's flow:
-# the tile is placed, checked, proved equal to its RTL and held to its limits, then routed for the
-# views that the top's early run reads.
+# the tile is placed, checked, its spare clusters read, proved equal to its RTL and held to its
+# limits, then routed for the views that the top's early run reads.
 ci:
 	$(MAKE) -j 2 ci-top ci-tile
 
@@ -367,6 +396,7 @@ ci-tile:
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,mutants,coverage -j 4 \
 	  --out $(BUILD)/signoff/ci_mlse_tile
 	$(MAKE) check-placed-tile
+	$(MAKE) spare-reach-tile-placed
 	$(MAKE) equivalence-tile
 	$(MAKE) early-tile
 	$(MAKE) check-floorplan-tile
