@@ -151,23 +151,27 @@ FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(FINAL_SPEFS) $(TOP_SD
 FLAT_TIMING_DIR = $(LEVEL_CHECK_DIR)/flat_timing
 CLOCK_LEVELS_DIR = $(LEVEL_CHECK_DIR)/clock_levels
 
-# $(call flat_session,SCRIPT,CORNER,MODE,LOG,EXTRA_ENV)
+# The sessions build nothing, so FLAT_RUN may name another thread count or timer.
+FLAT_RUN ?= $(PNR_RUN)
+
+# $(call flat_session,SCRIPT,CORNER,MODE,LOG,EXTRA_ENV,RUN)
 define flat_session
 FLAT_CORNER=$(2) FLAT_LIBERTY='$(call corner_libs,$(2))' FLAT_SDC=$(TOP_SDC) SIGNOFF_MODE=$(3) \
   FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TILE_NETLIST=$(TILE_FINAL_NETLIST) \
   FLAT_TOP_SPEF=$(call TOP_FINAL_SPEF,$(2)) FLAT_TILE_SPEF=$(call TILE_FINAL_SPEF,$(2)) $(5) \
-  $(PNR_RUN) $(1) > $(4) 2>&1
+  $(or $(6),$(FLAT_RUN)) $(1) > $(4) 2>&1
 endef
 
 # A failed session is noted and the others still run, so every table is printed.
-# $(call flat_timing_run,DIR,MODE,CORNER,CHECK,EXTRA_ENV)
+# $(call flat_timing_run,DIR,MODE,CORNER,CHECK,EXTRA_ENV,RUN)
 define flat_timing_run
 @echo "flat timing $(4) $(3) $(2) > $(1)/$(2)_$(3)_$(4).log"
 @$(call flat_session,scripts/flat_timing.tcl,$(3),$(2),$(1)/$(2)_$(3)_$(4).log,\
-  FLAT_CHECK=$(4) FLAT_REPORT=$(1)/$(2)_$(3)_$(4).rpt $(5)) || echo "$(2) $(3) $(4)" >> $(1)/failed
+  FLAT_CHECK=$(4) FLAT_REPORT=$(1)/$(2)_$(3)_$(4).rpt $(5),$(6)) || echo "$(2) $(3) $(4)" >> $(1)/failed
 @log=$(1)/$(2)_$(3)_$(4).log; \
+grep -E '^(clocked register pins|top clock gates|scan enable)' $$log || true; \
 if grep -q '^flat timing $(4) $(3) $(2)$$' $$log; then sed -n '/^flat timing $(4) $(3) $(2)$$/,$$p' $$log | grep -v '^wrote '; \
-else grep -E '^(missing|flat design|\[ERROR|Error)' $$log || tail -n 12 $$log; fi
+else grep -E '^(missing|flat design|flat timing|\[ERROR|Error)' $$log || tail -n 12 $$log; fi
 endef
 
 flat-timing: $(FLAT_INPUTS)
@@ -197,9 +201,14 @@ clock-levels: $(FLAT_INPUTS)
 	@echo "clock levels: pass at every corner"
 
 # Each bad input must make a session fail that passes on the real one, for the reason named: the
-# func period cut to 900 ps, a missing tile SPEF, a tile SPEF whose names belong to no net, and for
-# the clocks the tile's clock nets at four times their resistance and capacitance.
+# func period cut to 900 ps, a missing tile SPEF, a tile SPEF whose names belong to no net, shift
+# with scan_en held at its port as the constraints hold it, and for the clocks the tile's clock
+# nets at four times their resistance and capacitance.
 SELFTEST_DIR = $(LEVEL_CHECK_DIR)/level_selftest
+
+# The place-and-route tool's timer passes the rising edge through a clock gate held open, so the
+# session that keeps scan_en held at the port runs in OpenSTA, which stops it there.
+FLAT_SELFTEST_STA = $(STA) -no_init -no_splash -exit
 
 # $(call expect_failure,DIR,RUN,LOG,MESSAGE)
 define expect_failure
@@ -220,6 +229,8 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	$(call expect_failure,$(SELFTEST_DIR),shift SS setup,$(SELFTEST_DIR)/shift_SS_setup.log,missing file)
 	$(call flat_timing_run,$(SELFTEST_DIR),shift,SS,setup,FLAT_TILE_SPEF=$(SELFTEST_DIR)/other_nets.spef)
 	$(call expect_failure,$(SELFTEST_DIR),shift SS setup,$(SELFTEST_DIR)/shift_SS_setup.log,annotated no driver)
+	$(call flat_timing_run,$(SELFTEST_DIR),shift,FF,hold,FLAT_SCAN_ENABLE=port,$(FLAT_SELFTEST_STA))
+	$(call expect_failure,$(SELFTEST_DIR),shift FF hold,$(SELFTEST_DIR)/shift_FF_hold.log,register pins and func)
 	@echo "flat timing failed on every bad input"
 
 clock-levels-selftest: $(FLAT_INPUTS)

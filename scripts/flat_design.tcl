@@ -113,6 +113,20 @@ set ::clock_tree_built 1
 read_sdc [required_file $::env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
 
+# Shift mode past the clock gates
+# FLAT_SCAN_ENABLE=port keeps the constraints' case analysis on the port, which stops the rising
+# edge at every gate in OpenSTA.
+set scan_enable_loads {}
+set scan_enable_at [expr {[info exists ::env(FLAT_SCAN_ENABLE)] ? $::env(FLAT_SCAN_ENABLE) : "loads"}]
+if {$scan_enable_at ni {loads port}} {
+  puts "flat design: FLAT_SCAN_ENABLE must be loads or port, not $scan_enable_at"
+  exit 1
+}
+if {$mode eq "shift" && $scan_enable_at eq "loads"} {
+  source [file join [file dirname [file normalize [info script]]] .. constraints scan_enable.tcl]
+  set scan_enable_loads [hold_scan_enable_at_loads]
+}
+
 proc level_of {pin} {
   if {[regexp {^(u_tile_r\d_c\d)/} [get_full_name $pin] -> tile]} {
     return $tile
