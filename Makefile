@@ -100,8 +100,8 @@ OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile
   clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew
 
 # Hand-off views of both levels
-# Each level's folder gets its GDS, LEF abstract, final netlist, Liberty and SPEF at each corner,
-# one SDC for each mode and a manifest. The SDCs are written from the routed layout with the port
+# Each level's folder gets its GDS, LEF abstract, final netlist, Liberty of each mode and SPEF at
+# each corner, one SDC for each mode and a manifest. The SDCs are written from the routed layout with the port
 # budgets resolved, and the manifest only once every view has been read back.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
@@ -123,7 +123,8 @@ define handoff_sdc
 @grep '^handoff sdc' $(HANDOFF_CHECK)/sdc_$(1)_$(2).log
 endef
 
-handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_FINAL) $(TOP_FINAL) $(TILE_VIEWS) $(TOP_VIEWS)
+handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_FINAL) $(TOP_FINAL) $(TILE_VIEWS) $(TOP_VIEWS) \
+  $(TILE_SHIFT_VIEWS) $(TOP_SHIFT_VIEWS)
 	rm -rf $(HANDOFF) $(HANDOFF_CHECK)/read
 	mkdir -p $(HANDOFF_CHECK)
 	for level in mlse_tile mlse_top; do \
@@ -132,7 +133,7 @@ handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_FINAL) $(TOP_FINAL) $
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
 	  for corner in SS TT FF; do \
-	    cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $(BUILD)/$$level/$${level}_$$corner.lib $(BUILD)/$$level/$${level}_shift_$$corner.lib $(HANDOFF)/$$level/; \
 	    cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	done

@@ -37,6 +37,12 @@ set lines [split [read $file] "\n"]
 close $file
 file delete $written
 
+# The reference registers' arrivals, with the shift mode's clock gates passing the rising edge
+if {$mode eq "shift"} {
+  source [file join [file dirname [file normalize [info script]]] .. constraints scan_enable.tcl]
+  hold_scan_enable_at_loads
+}
+
 # Port delays from the clock at its port
 # The constraints count each delay from the clock at a reference register,
 # the one nearest the mean arrival. Counted from the port, an input delay
@@ -110,6 +116,12 @@ puts $file "# The -max delays take the register's late arrival at SS, where setu
 puts $file "# -min delays its early arrival at FF, where hold is signed off, with the 5% derates. Read"
 puts $file "# the -max delays at SS and the -min delays at FF only. The clocks are propagated, so the delays"
 puts $file "# hold only with the block's netlist and parasitics."
+if {$mode eq "shift"} {
+  puts $file "#"
+  puts $file "# scan_en is held at 1, which OpenSTA carries to the SE pin of every clock gate, whose rising"
+  puts $file "# edge it then stops. In OpenSTA, hold the scan flops' SE pins at 1 in its place and leave the"
+  puts $file "# gates' SE pins free."
+}
 puts $file "#"
 puts $file "# Reference registers and their arrivals (ps)"
 dict for {clock limits} $arrivals {

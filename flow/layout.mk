@@ -10,7 +10,8 @@ OPENROAD ?= openroad
 IMAGE_SCALE ?= magick
 KLAYOUT ?= klayout
 
-.PHONY: floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile layout-tile views-top \
+.PHONY: floorplan-tile place-tile scan-tile cts-tile route-tile final-tile views-tile views-tile-shift layout-tile \
+  views-top views-top-shift \
   floorplan-top place-top scan-top cts-top route-top final-top layout-top layout check-floorplan \
   check-floorplan-tile check-floorplan-top check-floorplan-selftest check-final check-final-tile check-final-top \
   check-final-selftest
@@ -130,6 +131,16 @@ $(TILE_VIEWS) &: $(TILE_DIR)/views.sha
 	$(call layout_stage,$(TILE_DIR),flow/tile/views.tcl,$(TILE_DIR)/views_TT.log,$(TILE_ENV) CORNER=TT)
 	$(call layout_stage,$(TILE_DIR),flow/tile/views.tcl,$(TILE_DIR)/views_FF.log,$(TILE_ENV) CORNER=FF)
 
+# Shift views, one session for each corner as for func
+TILE_SHIFT_VIEWS := $(foreach corner,SS TT FF,$(TILE_DIR)/mlse_tile_shift_$(corner).lib)
+$(eval $(call stamp_rule,$(TILE_DIR)/views_shift.sha,$(TILE_FINAL) $(TILE_SDC) flow/tile/views.tcl \
+  constraints/scan_enable.tcl $(LAYOUT_COMMON),$(LAYOUT_SETTINGS)))
+$(TILE_DIR)/views_shift.sha: $(TILE_FINAL)
+
+$(TILE_SHIFT_VIEWS) &: $(TILE_DIR)/views_shift.sha
+	$(foreach corner,SS TT FF,$(call layout_stage,$(TILE_DIR),flow/tile/views.tcl,$(TILE_DIR)/views_shift_$(corner).log,\
+	  $(TILE_ENV) SIGNOFF_MODE=shift CORNER=$(corner))$(newline))
+
 floorplan-tile: $(TILE_DIR)/pdn.odb
 place-tile: $(TILE_DIR)/placed.odb
 scan-tile: $(TILE_DIR)/scan.odb
@@ -137,6 +148,7 @@ cts-tile: $(TILE_DIR)/cts.odb
 route-tile: $(TILE_DIR)/route.odb
 final-tile: $(TILE_FINAL) $(TILE_DIR)/final.gds $(TILE_DIR)/final.png
 views-tile: $(TILE_VIEWS)
+views-tile-shift: $(TILE_SHIFT_VIEWS)
 layout-tile: final-tile views-tile
 
 # Top
@@ -236,6 +248,18 @@ $(TOP_VIEWS) &: $(TOP_DIR)/views.sha
 	$(call layout_stage,$(TOP_DIR),flow/top/views.tcl,$(TOP_DIR)/views_FF.log,$(TOP_ENV) CORNER=FF)
 
 views-top: $(TOP_VIEWS)
+
+# The top's shift views read the tile's.
+TOP_SHIFT_VIEWS := $(foreach corner,SS TT FF,$(TOP_DIR)/mlse_top_shift_$(corner).lib)
+$(eval $(call stamp_rule,$(TOP_DIR)/views_shift.sha,$(TOP_FINAL) $(TOP_SDC) $(TILE_SHIFT_VIEWS) flow/top/views.tcl \
+  constraints/scan_enable.tcl flow/setup.tcl,$(PNR_RUN)))
+$(TOP_DIR)/views_shift.sha: $(TOP_FINAL) $(TILE_SHIFT_VIEWS)
+
+$(TOP_SHIFT_VIEWS) &: $(TOP_DIR)/views_shift.sha
+	$(foreach corner,SS TT FF,$(call layout_stage,$(TOP_DIR),flow/top/views.tcl,$(TOP_DIR)/views_shift_$(corner).log,\
+	  $(TOP_ENV) SIGNOFF_MODE=shift CORNER=$(corner))$(newline))
+
+views-top-shift: $(TOP_SHIFT_VIEWS)
 
 layout-top: final-top
 layout: layout-tile layout-top

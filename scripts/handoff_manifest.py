@@ -45,20 +45,27 @@ if passes != expected:
     fail(f"the read-back lacks {', '.join(sorted(expected - passes))}")
 
 # The timing views are made from constraints without set_driving_cell, which name the slow library.
+# Each mode's views have their own copies: views_CORNER.sdc for func and views_shift_CORNER.sdc for shift.
 conditions = {}
 for corner in ("SS", "TT", "FF"):
-    copy = Path(args.build) / f"views_{corner}.sdc"
-    try:
-        if re.search(r"^\s*set_driving_cell\b", copy.read_text(), re.M):
-            fail(f"{copy} has set_driving_cell, so {level}_{corner}.lib counts a driver into its arcs")
-        liberty = (folder / f"{level}_{corner}.lib").read_text()
-    except OSError as error:
-        fail(str(error))
-    voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", liberty, re.M)
-    temperature = re.search(r"^\s*nom_temperature\s*:\s*(-?[\d.]+)", liberty, re.M)
-    if not voltage or not temperature:
-        fail(f"{level}_{corner}.lib gives no nominal voltage and temperature")
-    conditions[corner] = f"{corner}, {float(voltage.group(1)):.2f} V, {float(temperature.group(1)):.0f} C"
+    for mode, stem in (("func", ""), ("shift", "shift_")):
+        copy = Path(args.build) / f"views_{stem}{corner}.sdc"
+        view = f"{level}_{stem}{corner}.lib"
+        try:
+            if re.search(r"^\s*set_driving_cell\b", copy.read_text(), re.M):
+                fail(f"{copy} has set_driving_cell, so {view} counts a driver into its arcs")
+            liberty = (folder / view).read_text()
+        except OSError as error:
+            fail(str(error))
+        voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", liberty, re.M)
+        temperature = re.search(r"^\s*nom_temperature\s*:\s*(-?[\d.]+)", liberty, re.M)
+        if not voltage or not temperature:
+            fail(f"{view} gives no nominal voltage and temperature")
+        condition = f"{corner}, {float(voltage.group(1)):.2f} V, {float(temperature.group(1)):.0f} C"
+        if mode == "func":
+            conditions[corner] = condition
+        elif condition != conditions[corner]:
+            fail(f"{view} is at {condition} and {level}_{corner}.lib at {conditions[corner]}")
 
 # Reference registers and their arrivals from the headers of the constraints
 arrivals = []
@@ -71,7 +78,8 @@ for mode in ("func", "shift"):
 
 # Views
 views = [(f"{level}.gds", "GDS", ""), (f"{level}.lef", "LEF abstract", ""), (f"{level}.v", "netlist", "")]
-views += [(f"{level}_{corner}.lib", "Liberty", conditions[corner]) for corner in ("SS", "TT", "FF")]
+views += [(f"{level}_{corner}.lib", "Liberty", f"{conditions[corner]}, func") for corner in ("SS", "TT", "FF")]
+views += [(f"{level}_shift_{corner}.lib", "Liberty", f"{conditions[corner]}, shift") for corner in ("SS", "TT", "FF")]
 views += [(f"{level}_{corner}.spef", "SPEF", conditions[corner]) for corner in ("SS", "TT", "FF")]
 views += [(f"{level}_{mode}.sdc", "SDC", mode) for mode in ("func", "shift")]
 rows = []
@@ -114,8 +122,13 @@ text += ["The netlist is the routed one without filler and tap cells."
 if len({row[4] for row in rows if row[1] == "SPEF"}) == 1:
     text += ["The three SPEF files hold the same extraction, because the kit has one set of RC rules.", ""]
 text += ["Timing", "------", ""]
-text += ["Each Liberty view was written in a session of its own corner, from a copy of the constraints without "
-         "set_driving_cell, whose cell names the slow library.", ""]
+text += ["Each Liberty view was written in a session of its own corner and mode, from a copy of the constraints "
+         "without set_driving_cell, whose cell names the slow library."
+         + (" The top's views of each mode read the tile's views of that mode." if level == "mlse_top" else ""), ""]
+text += ["The shift views hold the scan flops' SE pins at 1 in place of scan_en, because OpenSTA passes no "
+         "rising clock edge through the kit's clock gate while its SE pin is held at 1, and the registers behind "
+         "the gates would lose their arcs. scan_en keeps the setup and hold arcs of the clock gates' SE pins, "
+         "which do not bind while the chip holds it at 1 through the shift.", ""]
 text += ["The SDC files stand alone: they source no file and read no variable. The constraints count each port "
          "budget from the clock at a reference register near the mean clock arrival of the registers that a "
          "timing session loads: in the block's own sign-off and in these views, the block's own registers"
@@ -126,12 +139,10 @@ text += ["The SDC files stand alone: they source no file and read no variable. T
          "delays (setup) and its early arrival at FF for the -min delays (hold), derates included, as sign-off "
          "times them. The arrivals, in ps, are:", ""]
 text += table(("Mode", "Clock", "Reference register", "Late at SS", "Early at FF"), arrivals)
-if any("behind a clock gate held open" in line for line in read_lines):
-    text += ["In shift, scan_en holds the clock gates of the tiles open. The kit's Liberty of that gate gives its "
-             "falling-edge arc a condition that turns off its default arc, so OpenSTA passes no rising clock edge "
-             "through it, and the ports behind the tiles' scan outputs show as unconstrained there. The read-back "
-             "accepts such an endpoint only where every start point behind it sees the falling clock edge alone.",
-             ""]
+if any("clock gates, which scan_en alone reaches" in line for line in read_lines):
+    text += ["The read-back of the shift mode holds the scan flops' SE pins at 1 in place of scan_en, as the shift "
+             "views were written. The clock gates' SE pins, which scan_en alone reaches, then have no required "
+             "time, and the read-back accepts exactly those.", ""]
 text += ["Read-back", "---------", ""]
 text += ["Every view was read back by scripts/read_handoff.py in OpenSTA, OpenROAD and KLayout:", "", "::", ""]
 text += [f"   {line}" for line in read_lines] + [""]

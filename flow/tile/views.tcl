@@ -3,6 +3,10 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/setup.tcl
 
+# The func views keep their names, and the shift views carry the mode in theirs.
+set mode $::env(SIGNOFF_MODE)
+set view [expr {$mode eq "func" ? "mlse_tile_$corner" : "mlse_tile_${mode}_$corner"}]
+
 read_kit_liberty $corner
 read_db $::env(STAGE_DIR)/final.odb
 
@@ -17,7 +21,7 @@ foreach line [split $text "\n"] {
     lappend lines $line
   }
 }
-set view_sdc $::env(STAGE_DIR)/views_$corner.sdc
+set view_sdc $::env(STAGE_DIR)/[string map [list mlse_tile views] $view].sdc
 set copy [open $view_sdc w]
 puts $copy [join $lines "\n"]
 close $copy
@@ -27,9 +31,13 @@ read_spef $::env(STAGE_DIR)/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_kit_rules
+if {$mode eq "shift"} {
+  source $flow_dir/../constraints/scan_enable.tcl
+  hold_scan_enable_at_loads
+}
 
-write_timing_model -library_name mlse_tile_$corner -cell_name mlse_tile $::env(STAGE_DIR)/mlse_tile_$corner.lib
+write_timing_model -library_name $view -cell_name mlse_tile $::env(STAGE_DIR)/$view.lib
 report_clock_figures views $corner
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/mlse_tile.lef
 }

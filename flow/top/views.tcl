@@ -3,8 +3,12 @@
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/setup.tcl
 
+# The func views keep their names, and the shift views carry the mode in theirs.
+set mode $::env(SIGNOFF_MODE)
+set view [expr {$mode eq "func" ? "mlse_top_$corner" : "mlse_top_${mode}_$corner"}]
+
 read_kit_liberty $corner
-read_liberty $::env(TILE_VIEW_DIR)/mlse_tile_$corner.lib
+read_liberty $::env(TILE_VIEW_DIR)/[string map [list mlse_top mlse_tile] $view].lib
 read_db $::env(STAGE_DIR)/final.odb
 
 # The driving cells name the slow library, and the model would count one into
@@ -18,7 +22,7 @@ foreach line [split $text "\n"] {
     lappend lines $line
   }
 }
-set view_sdc $::env(STAGE_DIR)/views_$corner.sdc
+set view_sdc $::env(STAGE_DIR)/[string map [list mlse_top views] $view].sdc
 set copy [open $view_sdc w]
 puts $copy [join $lines "\n"]
 close $copy
@@ -28,8 +32,12 @@ read_spef $::env(STAGE_DIR)/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_kit_rules
+if {$mode eq "shift"} {
+  source $flow_dir/../constraints/scan_enable.tcl
+  hold_scan_enable_at_loads
+}
 
-write_timing_model -library_name mlse_top_$corner -cell_name mlse_top $::env(STAGE_DIR)/mlse_top_$corner.lib
-if {$corner eq "SS"} {
+write_timing_model -library_name $view -cell_name mlse_top $::env(STAGE_DIR)/$view.lib
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/mlse_top.lef
 }
