@@ -101,15 +101,16 @@ OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile
 
 # Hand-off views of both levels
 # Each level's folder gets its GDS, LEF abstract, final netlist, Liberty of each mode and SPEF at
-# each corner, one SDC for each mode and a manifest. The SDCs are written from the routed layout with the port
-# budgets resolved, and the manifest only once every view has been read back.
+# each corner, one SDC for each mode and a manifest. The SDCs are written from the routed layout
+# with the port budgets resolved, and the manifest only once every view has been read back.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_THREADS ?= 4
 STA ?= sta
 HANDOFF_READ = LIBERTY_SS='$(call corner_libs,SS)' LIBERTY_TT='$(call corner_libs,TT)' \
   LIBERTY_FF='$(call corner_libs,FF)' KIT_LEFS='$(KIT_LEFS)' STA=$(STA) OPENROAD=$(OPENROAD) KLAYOUT=$(KLAYOUT) \
-  python3 scripts/read_handoff.py --jobs $(HANDOFF_THREADS)
+  python3 scripts/read_handoff.py --jobs $(HANDOFF_THREADS) \
+  --chains mlse_tile=$(TILE_DIR)/scan_chains.txt mlse_top=$(TOP_DIR)/scan_chains.txt
 
 .PHONY: handoff-selftest
 
@@ -151,7 +152,7 @@ handoff: $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds $(TILE_FINAL) $(TOP_FINAL) $
 
 # The read-back must fail on each broken copy of a tile view, for the reason named: a constraint on
 # a port that does not exist, an input and an output without their delays, a net taken out of the
-# parasitics and a pin taken out of the abstract. Only the broken file is copied, and the other
+# parasitics, a pin taken out of the abstract and a setup arc taken out of the shift view. Only the broken file is copied, and the other
 # views are links to the hand-off.
 SELFTEST_HANDOFF := $(HANDOFF_CHECK)/selftest
 TILE_HANDOFF := $(HANDOFF)/mlse_tile
@@ -179,6 +180,13 @@ endef
 TILE_SDC_READ := --levels mlse_tile --views timing --corners SS --modes func
 TILE_SPEF_READ := --levels mlse_tile --views timing --corners FF --modes shift
 TOP_LEF_READ := --levels mlse_top --views lef
+TILE_SHIFT_VIEW_READ := --levels mlse_tile --views timing --corners SS --modes shift
+
+# Drops the setup group of scan_in[3] from a Liberty view.
+WITHOUT_SETUP_ARC := awk '/^    pin\("scan_in\[3\]"\)/ {pin = 1} \
+  pin && /^      timing\(\) \{/ {group = 1; text = ""} \
+  group {text = text $$0 "\n"; if ($$0 ~ /^      \}$$/) {group = 0; if (text !~ /setup_rising/) printf "%s", text}; next} \
+  pin && /^    \}$$/ {pin = 0} {print}'
 
 handoff-selftest:
 	@test -f $(TILE_HANDOFF)/mlse_tile_func.sdc || { echo "no hand-off views in $(HANDOFF): run make handoff"; exit 1; }
@@ -193,6 +201,8 @@ handoff-selftest:
 	$(call handoff_expect_failure,net_without_parasitics,$(TILE_SPEF_READ),has loads and no parasitics)
 	$(call handoff_break,lef_without_pin,mlse_tile.lef,sed '/^  PIN win_valid$$/$(comma)/^  END win_valid$$/d')
 	$(call handoff_expect_failure,lef_without_pin,$(TOP_LEF_READ),win_valid)
+	$(call handoff_break,shift_view_without_arc,mlse_tile_shift_SS.lib,$(WITHOUT_SETUP_ARC))
+	$(call handoff_expect_failure,shift_view_without_arc,$(TILE_SHIFT_VIEW_READ),scan_in[3] lacks a setup arc from clk_dsp)
 	@echo "handoff selftest: the read-back failed on every broken view"
 
 # Feed points of the top's IR analysis

@@ -22,6 +22,8 @@ parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
 parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
 parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
 parser.add_argument("--views", nargs="+", default=VIEWS, choices=VIEWS)
+parser.add_argument("--chains", nargs="+", default=[], metavar="LEVEL=FILE",
+                    help="scan_chains.txt of each level, whose chain clocks the shift views are held to")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
 args = parser.parse_args()
@@ -34,6 +36,35 @@ tools = {name: os.environ.get(name.upper(), name) for name in ("sta", "openroad"
 
 def absolute(variable):
     return " ".join(os.path.abspath(path) for path in os.environ.get(variable, "").split())
+
+
+# Clock of each scan port bit, from the chains' lines "chain PORT CLOCK LENGTH", and for a chain
+# of a tile on the top's ports, "tile PORT INSTANCE CHAIN" with that chain's line of the tile
+chain_lines = {}
+for entry in args.chains:
+    level, _, path = entry.partition("=")
+    if level not in LEVELS or not path:
+        sys.exit(f"read_handoff: --chains takes LEVEL=FILE, not {entry}")
+    try:
+        chain_lines[level] = [line.split() for line in Path(path).read_text().splitlines()
+                              if line.startswith(("chain ", "tile "))]
+    except OSError as error:
+        sys.exit(f"read_handoff: {error}")
+
+
+def scan_clocks(level):
+    """Pairs of port bit and clock as one string, empty where the level's chains are not given."""
+    clocks = {}
+    for words in chain_lines.get(level, []):
+        if words[0] == "chain":
+            clocks[int(words[1])] = words[2]
+        else:
+            tile = {int(other[1]): other[2] for other in chain_lines.get("mlse_tile", []) if other[0] == "chain"}
+            if int(words[3]) not in tile:
+                sys.exit(f"read_handoff: the top's port {words[1]} carries tile chain {words[3]}, "
+                         "which the tile's chains do not list")
+            clocks[int(words[1])] = tile[int(words[3])]
+    return " ".join(f"{bit} {clocks[bit]}" for bit in sorted(clocks))
 
 
 # Each session runs in the log folder, without the mode variable of the
@@ -50,7 +81,8 @@ for level in args.levels:
             for mode in args.modes:
                 sessions.append((f"{level} {corner} {mode}",
                                  [tools["sta"], "-no_init", "-no_splash", "-exit", str(SCRIPTS / "read_handoff.tcl")],
-                                 dict(base, READ_CORNER=corner, READ_MODE=mode, READ_LIBERTY=liberty)))
+                                 dict(base, READ_CORNER=corner, READ_MODE=mode, READ_LIBERTY=liberty,
+                                      READ_SCAN_CLOCKS=scan_clocks(level))))
     if "lef" in args.views:
         sessions.append((f"{level} lef",
                          [tools["openroad"], "-no_init", "-no_splash", "-exit", str(SCRIPTS / "read_handoff_lef.tcl")],

@@ -7,6 +7,13 @@ set mode $::env(READ_MODE)
 set folder $root/$level
 set run "$level $corner $mode"
 
+# Each mode has its own timing views: the func views keep their names and the shift views carry
+# the mode in theirs.
+proc view_name {level corner mode} {
+  return [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+}
+set view [view_name $level $corner $mode]
+
 proc fail {reason} {
   global run
   puts "read $run: FAIL ($reason)"
@@ -35,7 +42,7 @@ proc read_cleanly {what command} {
   return $text
 }
 
-foreach file [list $level.v ${level}_$corner.lib ${level}_$corner.spef ${level}_$mode.sdc] {
+foreach file [list $level.v $view.lib ${level}_$corner.spef ${level}_$mode.sdc] {
   if {![file readable $folder/$file]} {
     fail "no $folder/$file"
   }
@@ -48,7 +55,7 @@ foreach liberty $::env(READ_LIBERTY) {
   read_liberty $liberty
 }
 if {$level eq "mlse_top"} {
-  read_cleanly "tile Liberty" {read_liberty $root/mlse_tile/mlse_tile_$corner.lib}
+  read_cleanly "tile Liberty" {read_liberty $root/mlse_tile/[view_name mlse_tile $corner $mode].lib}
 }
 
 # Netlist
@@ -72,9 +79,9 @@ if {$level eq "mlse_top" && !$tiles} {
 }
 
 # Own timing view against the netlist's ports
-read_cleanly "Liberty view" {read_liberty $folder/${level}_$corner.lib}
+read_cleanly "Liberty view" {read_liberty $folder/$view.lib}
 set view_pins {}
-foreach pin [get_lib_pins -quiet ${level}_$corner/$level/*] {
+foreach pin [get_lib_pins -quiet $view/$level/*] {
   if {![$pin is_bus]} {
     dict set view_pins [get_name $pin] [get_property $pin direction]
   }
@@ -95,10 +102,54 @@ dict for {name direction} $view_pins {
   }
 }
 if {[llength $differences]} {
-  fail "${level}_$corner.lib and $level.v differ at [llength $differences] pins, such as [lrange $differences 0 3]"
+  fail "$view.lib and $level.v differ at [llength $differences] pins, such as [lrange $differences 0 3]"
 }
 puts "read $run: netlist of $cells cells[expr {$tiles ? ", $tiles of them mlse_tile" : ""}],\
-  [dict size $ports] ports, all in ${level}_$corner.lib"
+  [dict size $ports] ports, all in $view.lib"
+
+# Scan arcs of the shift view
+# Every scan_in bit needs a setup and a hold arc and every scan_out bit a clock arc, each from the
+# clock of its chain, which READ_SCAN_CLOCKS gives as pairs of port bit and clock.
+if {$mode eq "shift"} {
+  if {![info exists ::env(READ_SCAN_CLOCKS)] || ![llength $::env(READ_SCAN_CLOCKS)]} {
+    fail "no scan chain clocks given"
+  }
+  set arcs {}
+  foreach arc_set [[get_lib_cells $view/$level] timing_arc_sets] {
+    set from [$arc_set from]
+    set to [$arc_set to]
+    if {$from ne "NULL" && $to ne "NULL"} {
+      dict lappend arcs [$to name] "[$from name] [$arc_set role]"
+    }
+  }
+  set scan_clocks {}
+  set missing {}
+  foreach {bit clock} $::env(READ_SCAN_CLOCKS) {
+    dict incr scan_clocks $clock
+    foreach {port role label} {scan_in setup setup scan_in hold hold scan_out {Reg Clk to Q} clock} {
+      set name "$port\[$bit\]"
+      if {![dict exists $ports $name]} {
+        fail "no port $name in $level.v"
+      }
+      if {![dict exists $arcs $name] || "$clock $role" ni [dict get $arcs $name]} {
+        lappend missing "$name lacks a $label arc from $clock"
+      }
+    }
+  }
+  set bits [expr {[llength $::env(READ_SCAN_CLOCKS)] / 2}]
+  foreach port {scan_in scan_out} {
+    set found [llength [lsearch -all -glob [dict keys $ports] "$port\\\[*"]]
+    if {$found != $bits} {
+      fail "$level.v has $found $port bits and the chains $bits"
+    }
+  }
+  if {[llength $missing]} {
+    set more [expr {[llength $missing] > 4 ? " and [expr {[llength $missing] - 4}] more" : ""}]
+    fail "$view.lib: [join [lrange $missing 0 3] {; }]$more"
+  }
+  set counts [join [lmap {clock count} $scan_clocks {format "%d on %s" $count $clock}] ", "]
+  puts "read $run: $view.lib has setup, hold and clock arcs on all $bits scan bits ($counts)"
+}
 
 # Parasitics
 # A driver of a net without loads has no wire, so nothing to annotate.
@@ -156,17 +207,25 @@ foreach pattern {{^\s*source\M} {::env\(} {SIGNOFF_MODE} {/opt/signoff}} {
 }
 read_cleanly "constraints" {read_sdc $folder/${level}_$mode.sdc}
 
+# In shift, scan_en moves from the port to the scan flops, so that the clock gates pass the
+# rising edge.
+set gate_enables {}
+if {$mode eq "shift"} {
+  source [file join [file dirname [file normalize [info script]]] .. constraints scan_enable.tcl]
+  report_of "scan enable" {set held [hold_scan_enable_at_loads]}
+  set held [lmap pin $held {get_full_name $pin}]
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {[get_full_name $pin] ni $held} {
+      dict set gate_enables [get_full_name $pin] 1
+    }
+  }
+}
+
 # Gaps in the constraints
 # An input without a delay, or an endpoint without a required time, passes
 # only where a set_max_delay bounds its paths, as for the asynchronous resets.
-# The kit's clock gate also passes no rising clock edge in OpenSTA while
-# scan_en holds it open, because the condition of its falling-edge arc turns
-# off its default arc. The endpoints behind such a gate are counted apart, and
-# pass only where every start point sees nothing but the falling edge.
-proc falling_edge_only {pin} {
-  set text [report_of "arrival at [get_full_name $pin]" {report_arrival $pin}]
-  return [expr {[regexp {\(\S+ v\)} $text] && ![regexp {\(\S+ \^\)} $text]}]
-}
+# In shift, scan_en is left free at the clock gates, which then show as
+# endpoints without a required time, and scan_en as an input without a delay.
 
 set report [report_of "setup check" {check_setup -verbose}]
 set kind ""
@@ -174,7 +233,8 @@ set gaps {}
 set problems {}
 set bounded_ports {}
 set bounded_endpoints 0
-set gated_endpoints 0
+set gate_endpoints 0
+set free_inputs {}
 foreach line [split $report "\n"] {
   if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count kind]} {
     dict set gaps $kind $count
@@ -187,24 +247,25 @@ foreach line [split $report "\n"] {
     continue
   }
   dict incr gaps $kind -1
-  if {[regexp {^input ports? missing set_input_delay$} $kind]} {
+  if {[regexp {^input ports? missing set_input_delay$} $kind] && $name eq "scan_en" && [dict size $gate_enables]} {
+    lappend free_inputs $name
+  } elseif {[regexp {^input ports? missing set_input_delay$} $kind]} {
     set paths [report_of "paths from $name" {report_checks -from [get_ports $name] -path_delay max -format end}]
     if {[regexp {\((MET|VIOLATED)\)} $paths]} {
       lappend bounded_ports $name
     } else {
       lappend problems "$kind: $name"
     }
+  } elseif {[regexp {^unconstrained endpoints?$} $kind] && [dict exists $gate_enables $name]} {
+    incr gate_endpoints
   } elseif {[regexp {^unconstrained endpoints?$} $kind]} {
     set endpoint [get_pins -quiet $name]
     if {$endpoint eq ""} {
       set endpoint [get_ports -quiet $name]
     }
     set paths [report_of "paths to $name" {report_checks -to $endpoint -path_delay max -format end}]
-    set starts [get_fanin -to $endpoint -startpoints_only]
     if {[regexp {\((MET|VIOLATED)\)} $paths]} {
       incr bounded_endpoints
-    } elseif {[llength $starts] && [lsearch -exact [lmap pin $starts {falling_edge_only $pin}] 0] < 0} {
-      incr gated_endpoints
     } else {
       lappend problems "$kind: $name"
     }
@@ -225,8 +286,8 @@ set exceptions {}
 if {$bounded_endpoints || [llength $bounded_ports]} {
   lappend exceptions "$bounded_endpoints behind [join $bounded_ports { and }], bounded by set_max_delay"
 }
-if {$gated_endpoints} {
-  lappend exceptions "$gated_endpoints behind a clock gate held open, which OpenSTA passes no rising edge through"
+if {$gate_endpoints} {
+  lappend exceptions "the SE pins of $gate_endpoints clock gates, which scan_en alone reaches and the shift mode holds at 1"
 }
 set summary "read $run: ${level}_$mode.sdc reads cleanly, every endpoint constrained"
 if {[llength $exceptions]} {
