@@ -346,3 +346,62 @@ hold-reading-selftest:
 	  grep 'FAIL' $(READING_DIR)/selftest/$$fault.log; \
 	done
 	@echo "hold reading found both faults"
+
+.PHONY: shift-view-timing shift-view-timing-selftest
+
+# Scan slack of the shift views against flat timing
+# Both read the top's stand-alone constraints of the shift mode from the hand-off, whose port
+# delays count from the clock port. The constraints' own budgets count from the mean clock arrival
+# of the registers that a session loads, which differs between the flat design and the top with
+# its tile views by more than the tolerance.
+SCAN_SLACK_DIR = $(LEVEL_CHECK_DIR)/scan_slack
+SCAN_SLACK_TOLERANCE ?= 5
+SCAN_SLACK_SDC = $(HANDOFF)/mlse_top/mlse_top_shift.sdc
+SCAN_SLACK_HANDOFF = $(SCAN_SLACK_SDC) $(HANDOFF)/mlse_top/mlse_top.v \
+  $(foreach corner,SS FF,$(HANDOFF)/mlse_top/mlse_top_$(corner).spef $(HANDOFF)/mlse_tile/mlse_tile_shift_$(corner).lib)
+
+# $(call scan_slack_flat,DIR,CORNER,CHECK)
+define scan_slack_flat
+@echo "scan slack flat $(3) $(2) > $(1)/flat_$(3).log"
+@$(call flat_session,scripts/scan_slack.tcl,$(2),shift,$(1)/flat_$(3).log,SCAN_LEVELS=flat SCAN_CHECK=$(3) \
+  FLAT_SDC=$(SCAN_SLACK_SDC) SCAN_OUT=$(1)/flat_$(3).txt) || { tail -n 12 $(1)/flat_$(3).log; exit 1; }
+@grep '^scan slack' $(1)/flat_$(3).log
+endef
+
+# $(call scan_slack_views,DIR,CORNER,CHECK,TILE_VIEW)
+define scan_slack_views
+@echo "scan slack views $(3) $(2) with $(4) > $(1)/views_$(3).log"
+@SCAN_LEVELS=views SCAN_CHECK=$(3) SIGNOFF_MODE=shift SCAN_LIBERTY='$(call corner_libs,$(2))' SCAN_TILE_VIEW=$(4) \
+  SCAN_TOP_NETLIST=$(HANDOFF)/mlse_top/mlse_top.v SCAN_TOP_SPEF=$(HANDOFF)/mlse_top/mlse_top_$(2).spef \
+  SCAN_SDC=$(SCAN_SLACK_SDC) SCAN_OUT=$(1)/views_$(3).txt $(FLAT_RUN) scripts/scan_slack.tcl \
+  > $(1)/views_$(3).log 2>&1 || { tail -n 12 $(1)/views_$(3).log; exit 1; }
+@grep '^scan slack' $(1)/views_$(3).log
+endef
+
+# $(call scan_slack_compare,FLAT_DIR,VIEWS_DIR)
+define scan_slack_compare
+python3 scripts/scan_slack_compare.py --flat $(1)/flat_setup.txt $(1)/flat_hold.txt \
+  --views $(2)/views_setup.txt $(2)/views_hold.txt --tolerance $(SCAN_SLACK_TOLERANCE) --chains $(TOP_CHAINS)
+endef
+
+shift-view-timing: $(FLAT_INPUTS) $(TOP_CHAINS)
+	@for file in $(SCAN_SLACK_HANDOFF); do test -f $$file || { echo "no $$file: run make handoff"; exit 1; }; done
+	@mkdir -p $(SCAN_SLACK_DIR)
+	$(call scan_slack_flat,$(SCAN_SLACK_DIR),SS,setup)
+	$(call scan_slack_flat,$(SCAN_SLACK_DIR),FF,hold)
+	$(call scan_slack_views,$(SCAN_SLACK_DIR),SS,setup,$(HANDOFF)/mlse_tile/mlse_tile_shift_SS.lib)
+	$(call scan_slack_views,$(SCAN_SLACK_DIR),FF,hold,$(HANDOFF)/mlse_tile/mlse_tile_shift_FF.lib)
+	$(call scan_slack_compare,$(SCAN_SLACK_DIR),$(SCAN_SLACK_DIR)) | tee $(SCAN_SLACK_DIR)/compare.txt
+
+# The comparison must fail with the tile's slow view read for hold at FF. Run after shift-view-timing,
+# on its flat slacks.
+shift-view-timing-selftest: $(TOP_CHAINS)
+	@test -f $(SCAN_SLACK_DIR)/flat_hold.txt || { echo "no flat slacks in $(SCAN_SLACK_DIR): run make shift-view-timing"; exit 1; }
+	@mkdir -p $(SCAN_SLACK_DIR)/selftest
+	cp $(SCAN_SLACK_DIR)/views_setup.txt $(SCAN_SLACK_DIR)/selftest/
+	$(call scan_slack_views,$(SCAN_SLACK_DIR)/selftest,FF,hold,$(HANDOFF)/mlse_tile/mlse_tile_shift_SS.lib)
+	@status=0; $(call scan_slack_compare,$(SCAN_SLACK_DIR),$(SCAN_SLACK_DIR)/selftest) \
+	  > $(SCAN_SLACK_DIR)/selftest/compare.txt || status=$$?; cat $(SCAN_SLACK_DIR)/selftest/compare.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^scan slack: FAIL' $(SCAN_SLACK_DIR)/selftest/compare.txt; then \
+	  echo "scan slack selftest: the comparison gave $$status on the slow tile view at FF"; exit 1; fi
+	@echo "scan slack selftest: the comparison failed on the wrong tile view as it must"
