@@ -352,8 +352,8 @@ hold-reading-selftest:
 # Scan slack of the shift views against flat timing
 # Both read the top's stand-alone constraints of the shift mode from the hand-off, whose port
 # delays count from the clock port. The constraints' own budgets count from the mean clock arrival
-# of the registers that a session loads, which differs between the flat design and the top with
-# its tile views by more than the tolerance.
+# of the registers that a session loads, which is not the same in the flat design and in the top
+# with its tile views, so the two would differ by that shift as well.
 SCAN_SLACK_DIR = $(LEVEL_CHECK_DIR)/scan_slack
 SCAN_SLACK_TOLERANCE ?= 5
 SCAN_SLACK_SDC = $(HANDOFF)/mlse_top/mlse_top_shift.sdc
