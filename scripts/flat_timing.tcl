@@ -233,6 +233,41 @@ foreach {from_pins to_pins} $searches {
   }
 }
 
+# Scan hops
+# The timer also checks the D pins of the scan flops in shift, where they capture SI, so the worst
+# path of each class into an SI pin or a scan output is shown apart.
+set scan_worst {}
+if {$mode eq "shift"} {
+  set scan_ends {}
+  foreach side {tile top port} {
+    dict set scan_ends $side [lmap pin [dict get $ends $side] {
+      expr {[get_property $pin is_port] ? ([string match scan_out* [get_full_name $pin]] ? $pin : [continue]) :
+        ([get_property $pin lib_pin_name] eq "SI" ? $pin : [continue])}
+    }]
+  }
+  set scan_searches {}
+  foreach {from to} {tile tile top tile port tile tile top tile port top top top port port top port port} {
+    lappend scan_searches [dict get $starts $from] [dict get $scan_ends $to]
+  }
+  foreach {from_pins to_pins} $searches {
+    lappend scan_searches $from_pins [lmap pin $to_pins {
+      expr {[get_property $pin lib_pin_name] eq "SI" ? $pin : [continue]}
+    }]
+  }
+  foreach {from_pins to_pins} $scan_searches {
+    if {$from_pins eq "" || $to_pins eq ""} {
+      continue
+    }
+    foreach end [find_timing_paths -from $from_pins -to $to_pins -path_delay $delay -group_path_count 10 \
+      -endpoint_path_count 1 -sort_by_slack] {
+      set class [class_of $end]
+      if {![dict exists $scan_worst $class] || [get_property $end slack] < [get_property [dict get $scan_worst $class] slack]} {
+        dict set scan_worst $class $end
+      }
+    }
+  }
+}
+
 # Table
 proc path_row {end} {
   return [format "%10.1f  %s -> %s" [get_property $end slack] \
@@ -275,6 +310,21 @@ foreach class $classes {
 set worst_slack [worst_slack -$delay]
 set total [total_negative_slack -$delay]
 puts [format "%-14s %14.1f %14.1f" all $worst_slack $total]
+
+if {$mode eq "shift"} {
+  puts ""
+  puts "scan hops $check $corner $mode, into SI pins and scan outputs"
+  puts [format "%-14s %14s  %s" paths "worst (ps)" "path"]
+  foreach class $classes {
+    if {[dict exists $scan_worst $class]} {
+      set end [dict get $scan_worst $class]
+      puts [format "%-14s %14.1f  %s -> %s" $class [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    } else {
+      puts [format "%-14s %14s" $class "no paths"]
+    }
+  }
+}
 
 foreach class $classes {
   set paths [dict get $ranked $class]
