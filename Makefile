@@ -99,6 +99,9 @@ synth-top: $(TOP_NETLIST)
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
   clock-levels ir-split module-equivalence hold-reading hold-reading-selftest port-reference clock-slew
 
+# Checks of the hand-off views, which run once make handoff has written them
+HANDOFF_CHECKS ?= shift-view-timing
+
 # Hand-off views of both levels
 # Each level's folder gets its GDS, LEF abstract, final netlist, Liberty of each mode and SPEF at
 # each corner, one SDC for each mode and a manifest. The SDCs are written from the routed layout
@@ -312,7 +315,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-tile-run $(TOP_SIGNOFF_INPUTS) || status=1; \
 	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_OPTIONS) || status=1; \
-	$(MAKE) -k $(LAYOUT_CHECKS) $(OWN_CHECKS) handoff || status=1; \
+	$(MAKE) -k $(LAYOUT_CHECKS) $(OWN_CHECKS) handoff $(HANDOFF_CHECKS) || status=1; \
 	exit $$status
 
 release:

@@ -384,8 +384,11 @@ python3 scripts/scan_slack_compare.py --flat $(1)/flat_setup.txt $(1)/flat_hold.
   --views $(2)/views_setup.txt $(2)/views_hold.txt --tolerance $(SCAN_SLACK_TOLERANCE) --chains $(TOP_CHAINS)
 endef
 
-shift-view-timing: $(FLAT_INPUTS) $(TOP_CHAINS)
+shift-view-timing: $(FLAT_INPUTS) $(TOP_CHAINS) $(TILE_SHIFT_VIEWS)
 	@for file in $(SCAN_SLACK_HANDOFF); do test -f $$file || { echo "no $$file: run make handoff"; exit 1; }; done
+	@for pair in $(foreach corner,SS FF,$(HANDOFF)/mlse_tile/mlse_tile_shift_$(corner).lib:$(TILE_DIR)/mlse_tile_shift_$(corner).lib \
+	  $(HANDOFF)/mlse_top/mlse_top_$(corner).spef:$(call TOP_FINAL_SPEF,$(corner))) $(HANDOFF)/mlse_top/mlse_top.v:$(TOP_FINAL_NETLIST); do \
+	  cmp -s $${pair%%:*} $${pair#*:} || { echo "$${pair%%:*} is not $${pair#*:}: run make handoff"; exit 1; }; done
 	@mkdir -p $(SCAN_SLACK_DIR)
 	$(call scan_slack_flat,$(SCAN_SLACK_DIR),SS,setup)
 	$(call scan_slack_flat,$(SCAN_SLACK_DIR),FF,hold)
