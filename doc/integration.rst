@@ -398,8 +398,8 @@ edge at the pin and must stay 307.6 ps after it. A negative setup means that
 the data may arrive after the edge at the pin, because the block's registers
 see that edge later.
 
-The views model the functional mode only, and there is no view of the shift
-mode. In sign-off, shift kept at least 1,002.4 ps of setup slack at SS and
+The views of this table model the functional mode, and the shift mode has
+views of its own (see Shift mode). In sign-off, shift kept at least 1,002.4 ps of setup slack at SS and
 1.1 ps of hold slack at FF. In the functional mode the worst setup path lies
 inside the input stage, from ``minus_sine_digits`` to a derotator's
 ``sum_quadrature_q``, with 115.4 ps of slack at SS, and the worst hold slack
@@ -411,7 +411,7 @@ Inside, each enters its two-flop synchronizers over wires bounded to
 pins (against clk_dsp, and for ``rst_ring_n`` also against clk_ring), because
 the timing model leaves out the block's bounds on these paths. The chip's constraints
 should set a false path to these two pins. ``scan_en`` is held by case
-analysis, so neither the constraints nor the views time it (see Scan).
+analysis, so the constraints do not time it (see Scan and Shift mode).
 
 
 Resets
@@ -561,9 +561,165 @@ outside the block on each side (see Port timing).
 
 ``scan_en`` goes straight to the scan flops and to the test enable of every
 clock gate. The
-constraints hold it at 0 in the functional mode and at 1 in shift, so nothing
-in the block times it. The chip's test control must let ``scan_en`` settle
+constraints hold it at 0 in the functional mode and at 1 in shift, so they do
+not time it, and the shift views time it only at the clock gates (see Shift
+mode). The chip's test control must let ``scan_en`` settle
 while the clocks are stopped, or time it to the scan flops itself.
+
+
+Shift mode
+----------
+
+In shift both clocks run at 10 ns and ``scan_en`` is high. Every flop then
+takes its scan input, and every clock gate is held open through its test
+enable: the sixteen tile gates at the top, the gates of the tiles' register
+files and the 128 gates of the top's window buffer. A chain starts at
+``scan_in[n]`` and ends at ``scan_out[n]``, and the two ends of a chain are
+timed on the clock of that chain.
+
+.. list-table:: Chain ends and shift budgets (constraints and sign-off configuration)
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Budget outside, each side
+   * - ``scan_in[255:0]``, ``scan_out[255:0]``
+     - the tiles' own chains, 16 in each tile
+     - clk_dsp, through the tile's gate at the top
+     - 5,000 ps
+   * - ``scan_in[278:256]``, ``scan_out[278:256]``
+     - top chains 0 to 22
+     - clk_dsp
+     - 5,000 ps
+   * - ``scan_in[279]``, ``scan_out[279]``
+     - top chain 23, all 91 clk_ring flops
+     - clk_ring
+     - 5,000 ps
+   * - every other port
+     - none
+     - its interface's clock
+     - as in func (see Port timing)
+
+The scan budgets give the tester half the period on each side. Inside the
+tile every port keeps 70% of the 10 ns, 7,000 ps, as in its own sign-off. No
+scan hop runs between the top's flops and a tile's, because each tile chain
+begins and ends at the top's scan ports, so the clock gate of a tile is
+crossed only by functional paths, which the tile's flops ignore in shift.
+Inside the top, chains cross from the input stage into the window buffer and
+between the window buffer's gates.
+
+The shift views (``mlse_top_shift_SS.lib`` and the others of each corner, and
+the tile's) model this mode. They were written from the routed layout with the
+shift constraints, one corner a session, and the top's read the tile's. Each
+has setup and hold arcs on every ``scan_in`` bit and a clock-to-output arc on
+every ``scan_out`` bit, from clk_ring for bit 279 and from clk_dsp for the
+others, and the read-back of the hand-off checks that. ``scan_en`` keeps setup
+and hold arcs to the clock gates' test enables, which do not bind while the
+chip holds it at 1.
+
+To time the chains with these views, hold ``scan_en`` at 1 at the chip. The
+views' arcs carry no condition, so nothing more is needed. To time the block
+from its netlists in OpenSTA, or in a timer built on it, do not hold
+``scan_en`` itself at 1. The kit's clock gate gives its falling-edge arc the
+condition ``ENA + !ENA * SE``, and OpenSTA turns the gate's other arc off
+while that condition is held true, so no rising edge passes an open gate and
+the registers behind the gates go untimed. Hold the SE pin of every scan flop
+at 1 instead and leave the gates' SE pins free, as our own sessions do.
+``constraints/scan_enable.tcl`` does this after the constraints are read. The
+sign-off reads the gates correctly and is given ``scan_en`` as the
+constraints hold it.
+
+.. list-table:: Flat shift timing by class, worst slack in ps (make flat-timing, release 1.2 layout)
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS
+     - Hold at FF
+     - Scan hops, setup at SS
+     - Scan hops, hold at FF
+   * - top to tile
+     - 9,333.4
+     - 32.3
+     - none
+     - none
+   * - tile to top
+     - 9,128.0
+     - 43.4
+     - none
+     - none
+   * - across gates (top)
+     - 9,088.3
+     - 16.2
+     - 9,749.7
+     - 16.2
+   * - port to tile
+     - 4,540.3
+     - 29.9
+     - 4,540.3
+     - 29.9
+   * - tile to port
+     - 4,545.7
+     - 61.6
+     - 4,545.7
+     - 61.6
+   * - inside tiles
+     - 8,855.2
+     - 6.4
+     - 9,748.1
+     - 6.4
+   * - inside top
+     - 1,012.1
+     - 9.5
+     - 4,368.4
+     - 10.5
+
+"Across gates" are the paths inside the top between flops of two different
+clock gates, or between a gated and an ungated flop. The scan hops are the
+paths that end at an SI pin or a scan output. The timer also checks the scan
+flops' D pins in shift, and the other columns include those paths. The worst
+cross-gate scan hop at FF runs from the input stage's
+``rotate_samples[39]`` into the window buffer's ``g_chunk[44].g_half[1]``.
+Shift and func clock the same 71,712 register pins at SS and at FF. With
+``scan_en`` held at the port in OpenSTA (make flat-timing-selftest), shift
+clocked only 3,184 of them at FF, the top's flops outside the window buffer.
+
+.. list-table:: Worst scan port slack in ps, the top with the tile's shift views against flat (make shift-view-timing, release 1.2 layout)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Flat
+     - Views
+   * - tile chains in
+     - setup at SS
+     - 4,538.76
+     - 4,538.91
+   * - tile chains in
+     - hold at FF
+     - 30.72
+     - 30.53
+   * - tile chains out
+     - setup at SS
+     - 4,589.27
+     - 4,588.33
+   * - tile chains out
+     - hold at FF
+     - 86.08
+     - 86.09
+   * - top chains in, out
+     - hold at FF
+     - 21.31, 75.45
+     - 21.31, 75.45
+   * - ``scan_in[279]``, ``scan_out[279]``
+     - hold at FF
+     - 51.65, 261.37
+     - 51.65, 261.37
+
+No port bit differs by more than 1.74 ps (``scan_out[88]``, setup), against a
+tolerance of 5 ps. Both sessions read the top's hand-off constraints of the
+shift mode, whose delays count from the clock at the port, so they time the
+ports against the same edges.
 
 
 Power
@@ -612,8 +768,8 @@ Hand-off views
 
 ``make handoff`` writes the views of each level into
 ``build/handoff/mlse_top/`` and ``build/handoff/mlse_tile/`` with a manifest.
-They are the GDS, the abstract LEF, the routed netlist, Liberty and SPEF at
-SS, TT and FF, and one SDC for each mode (func and shift). Each SDC stands
+They are the GDS, the abstract LEF, the routed netlist, Liberty of each mode
+and SPEF at SS, TT and FF, and one SDC for each mode (func and shift). Each SDC stands
 alone. The constraints count each budget from the clock at a reference
 register near the mean arrival, and the hand-off SDC resolves that to a
 delay from the clock at the port, with the register's late arrival at SS for
@@ -651,8 +807,8 @@ These were not run, or cover only part of the block:
 - The kit has no antenna rules, so none were checked.
 - The IR analysis is static, fed at the assumed M8 crossings (see Power
   grid). Current density and dynamic drop were not analyzed.
-- The timing views model the functional mode only, and they leave out the
-  bounds on the reset pins. No crosstalk analysis was run.
+- The timing views leave out the bounds on the reset pins. No crosstalk
+  analysis was run.
 - Equivalence of the routed netlists with the RTL was proved with
   ``scan_en`` at 0. At the top, 160 of 20,884 compare points rest on 20,000
   random cycles instead of a proof, and in the tile 161 of 12,358.

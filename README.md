@@ -97,7 +97,6 @@ What is still open or only partly covered:
   every input that the interface allows. The third makes a traceback report its end one step
   early, which at the top's pins only sends some output beats one cycle sooner; the tile bench
   fails on it.
-- There is no timing view of the shift mode.
 - The collector sits in the channel between rows 1 and 2, not in the east strip as the plan drew
   it (run record place-top-fences).
 - The window length is L = 28 (design plan, section Size).
@@ -118,8 +117,9 @@ sixteen tiles, clock skew across the levels, the scan flush, the four-state
 reset simulation, the floorplan check, the cell mix, the IR split and the
 proofs of the clock-gated modules against release 1.0, the reading of the top's hold cells,
 the budgets' reference in flat timing and the clock slew at each corner. It also
-writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, one stand-alone
-SDC per mode) with a manifest in `build/handoff` and reads each back.
+writes the hand-off views (GDS, LEF, Liberty of each mode, netlist, SPEF, one
+stand-alone SDC per mode) with a manifest in `build/handoff`, reads each back and
+compares the scan slack of the shift views with flat timing.
 `make release` is the same run with the release bars. It took 42
 minutes on 15 cores for release 1.2 (77 for release 1.1), with the machine to itself.
 
