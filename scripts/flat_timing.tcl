@@ -238,21 +238,27 @@ foreach {from_pins to_pins} $searches {
 # path of each class into an SI pin or a scan output is shown apart.
 set scan_worst {}
 if {$mode eq "shift"} {
-  set scan_ends {}
-  foreach side {tile top port} {
-    dict set scan_ends $side [lmap pin [dict get $ends $side] {
-      expr {[get_property $pin is_port] ? ([string match scan_out* [get_full_name $pin]] ? $pin : [continue]) :
-        ([get_property $pin lib_pin_name] eq "SI" ? $pin : [continue])}
-    }]
+  proc scan_pins {pins} {
+    set found {}
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        set scan [string match scan_out* [get_full_name $pin]]
+      } else {
+        set scan [expr {[get_property $pin lib_pin_name] eq "SI"}]
+      }
+      if {$scan} {
+        lappend found $pin
+      }
+    }
+    return $found
   }
+
   set scan_searches {}
   foreach {from to} {tile tile top tile port tile tile top tile port top top top port port top port port} {
-    lappend scan_searches [dict get $starts $from] [dict get $scan_ends $to]
+    lappend scan_searches [dict get $starts $from] [scan_pins [dict get $ends $to]]
   }
   foreach {from_pins to_pins} $searches {
-    lappend scan_searches $from_pins [lmap pin $to_pins {
-      expr {[get_property $pin lib_pin_name] eq "SI" ? $pin : [continue]}
-    }]
+    lappend scan_searches $from_pins [scan_pins $to_pins]
   }
   foreach {from_pins to_pins} $scan_searches {
     if {$from_pins eq "" || $to_pins eq ""} {
