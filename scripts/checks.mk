@@ -228,23 +228,27 @@ FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(FINAL_SPEFS) $(TOP_SD
 FLAT_TIMING_DIR = $(LEVEL_CHECK_DIR)/flat_timing
 CLOCK_LEVELS_DIR = $(LEVEL_CHECK_DIR)/clock_levels
 
-# $(call flat_session,SCRIPT,CORNER,MODE,LOG,EXTRA_ENV)
+# The sessions build nothing, so FLAT_RUN may name another thread count or timer.
+FLAT_RUN ?= $(PNR_RUN)
+
+# $(call flat_session,SCRIPT,CORNER,MODE,LOG,EXTRA_ENV,RUN)
 define flat_session
 FLAT_CORNER=$(2) FLAT_LIBERTY='$(call corner_libs,$(2))' FLAT_SDC=$(TOP_SDC) SIGNOFF_MODE=$(3) \
   FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_TILE_NETLIST=$(TILE_FINAL_NETLIST) \
   FLAT_TOP_SPEF=$(call TOP_FINAL_SPEF,$(2)) FLAT_TILE_SPEF=$(call TILE_FINAL_SPEF,$(2)) $(5) \
-  $(PNR_RUN) $(1) > $(4) 2>&1
+  $(or $(6),$(FLAT_RUN)) $(1) > $(4) 2>&1
 endef
 
 # A failed session is noted and the others still run, so every table is printed.
-# $(call flat_timing_run,DIR,MODE,CORNER,CHECK,EXTRA_ENV)
+# $(call flat_timing_run,DIR,MODE,CORNER,CHECK,EXTRA_ENV,RUN)
 define flat_timing_run
 @echo "flat timing $(4) $(3) $(2) > $(1)/$(2)_$(3)_$(4).log"
 @$(call flat_session,scripts/flat_timing.tcl,$(3),$(2),$(1)/$(2)_$(3)_$(4).log,\
-  FLAT_CHECK=$(4) FLAT_REPORT=$(1)/$(2)_$(3)_$(4).rpt $(5)) || echo "$(2) $(3) $(4)" >> $(1)/failed
+  FLAT_CHECK=$(4) FLAT_REPORT=$(1)/$(2)_$(3)_$(4).rpt $(5),$(6)) || echo "$(2) $(3) $(4)" >> $(1)/failed
 @log=$(1)/$(2)_$(3)_$(4).log; \
+grep -E '^(clocked register pins|top clock gates|scan enable)' $$log || true; \
 if grep -q '^flat timing $(4) $(3) $(2)$$' $$log; then sed -n '/^flat timing $(4) $(3) $(2)$$/,$$p' $$log | grep -v '^wrote '; \
-else grep -E '^(missing|flat design|\[ERROR|Error)' $$log || tail -n 12 $$log; fi
+else grep -E '^(missing|flat design|flat timing|\[ERROR|Error)' $$log || tail -n 12 $$log; fi
 endef
 
 flat-timing: $(FLAT_INPUTS)
@@ -274,9 +278,14 @@ clock-levels: $(FLAT_INPUTS)
 	@echo "clock levels: pass at every corner"
 
 # Each bad input must make a session fail that passes on the real one, for the reason named: the
-# func period cut to 900 ps, a missing tile SPEF, a tile SPEF whose names belong to no net, and for
-# the clocks the tile's clock nets at four times their resistance and capacitance.
+# func period cut to 900 ps, a missing tile SPEF, a tile SPEF whose names belong to no net, shift
+# with scan_en held at its port as the constraints hold it, and for the clocks the tile's clock
+# nets at four times their resistance and capacitance.
 SELFTEST_DIR = $(LEVEL_CHECK_DIR)/level_selftest
+
+# The place-and-route tool's timer passes the rising edge through a clock gate held open, so the
+# session that keeps scan_en held at the port runs in OpenSTA, which stops it there.
+FLAT_SELFTEST_STA = $(STA) -no_init -no_splash -exit
 
 # $(call expect_failure,DIR,RUN,LOG,MESSAGE)
 define expect_failure
@@ -297,6 +306,8 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	$(call expect_failure,$(SELFTEST_DIR),shift SS setup,$(SELFTEST_DIR)/shift_SS_setup.log,missing file)
 	$(call flat_timing_run,$(SELFTEST_DIR),shift,SS,setup,FLAT_TILE_SPEF=$(SELFTEST_DIR)/other_nets.spef)
 	$(call expect_failure,$(SELFTEST_DIR),shift SS setup,$(SELFTEST_DIR)/shift_SS_setup.log,annotated no driver)
+	$(call flat_timing_run,$(SELFTEST_DIR),shift,FF,hold,FLAT_SCAN_ENABLE=port,$(FLAT_SELFTEST_STA))
+	$(call expect_failure,$(SELFTEST_DIR),shift FF hold,$(SELFTEST_DIR)/shift_FF_hold.log,register pins and func)
 	@echo "flat timing failed on every bad input"
 
 clock-levels-selftest: $(FLAT_INPUTS)
@@ -412,3 +423,65 @@ hold-reading-selftest:
 	  grep 'FAIL' $(READING_DIR)/selftest/$$fault.log; \
 	done
 	@echo "hold reading found both faults"
+
+.PHONY: shift-view-timing shift-view-timing-selftest
+
+# Scan slack of the shift views against flat timing
+# Both read the top's stand-alone constraints of the shift mode from the hand-off, whose port
+# delays count from the clock port. The constraints' own budgets count from the mean clock arrival
+# of the registers that a session loads, which is not the same in the flat design and in the top
+# with its tile views, so the two would differ by that shift as well.
+SCAN_SLACK_DIR = $(LEVEL_CHECK_DIR)/scan_slack
+SCAN_SLACK_TOLERANCE ?= 5
+SCAN_SLACK_SDC = $(HANDOFF)/mlse_top/mlse_top_shift.sdc
+SCAN_SLACK_HANDOFF = $(SCAN_SLACK_SDC) $(HANDOFF)/mlse_top/mlse_top.v \
+  $(foreach corner,SS FF,$(HANDOFF)/mlse_top/mlse_top_$(corner).spef $(HANDOFF)/mlse_tile/mlse_tile_shift_$(corner).lib)
+
+# $(call scan_slack_flat,DIR,CORNER,CHECK)
+define scan_slack_flat
+@echo "scan slack flat $(3) $(2) > $(1)/flat_$(3).log"
+@$(call flat_session,scripts/scan_slack.tcl,$(2),shift,$(1)/flat_$(3).log,SCAN_LEVELS=flat SCAN_CHECK=$(3) \
+  FLAT_SDC=$(SCAN_SLACK_SDC) SCAN_OUT=$(1)/flat_$(3).txt) || { tail -n 12 $(1)/flat_$(3).log; exit 1; }
+@grep '^scan slack' $(1)/flat_$(3).log
+endef
+
+# $(call scan_slack_views,DIR,CORNER,CHECK,TILE_VIEW)
+define scan_slack_views
+@echo "scan slack views $(3) $(2) with $(4) > $(1)/views_$(3).log"
+@SCAN_LEVELS=views SCAN_CHECK=$(3) SIGNOFF_MODE=shift SCAN_LIBERTY='$(call corner_libs,$(2))' SCAN_TILE_VIEW=$(4) \
+  SCAN_TOP_NETLIST=$(HANDOFF)/mlse_top/mlse_top.v SCAN_TOP_SPEF=$(HANDOFF)/mlse_top/mlse_top_$(2).spef \
+  SCAN_SDC=$(SCAN_SLACK_SDC) SCAN_OUT=$(1)/views_$(3).txt $(FLAT_RUN) scripts/scan_slack.tcl \
+  > $(1)/views_$(3).log 2>&1 || { tail -n 12 $(1)/views_$(3).log; exit 1; }
+@grep '^scan slack' $(1)/views_$(3).log
+endef
+
+# $(call scan_slack_compare,FLAT_DIR,VIEWS_DIR)
+define scan_slack_compare
+python3 scripts/scan_slack_compare.py --flat $(1)/flat_setup.txt $(1)/flat_hold.txt \
+  --views $(2)/views_setup.txt $(2)/views_hold.txt --tolerance $(SCAN_SLACK_TOLERANCE) --chains $(TOP_CHAINS)
+endef
+
+shift-view-timing: $(FLAT_INPUTS) $(TOP_CHAINS) $(TILE_SHIFT_VIEWS)
+	@for file in $(SCAN_SLACK_HANDOFF); do test -f $$file || { echo "no $$file: run make handoff"; exit 1; }; done
+	@for pair in $(foreach corner,SS FF,$(HANDOFF)/mlse_tile/mlse_tile_shift_$(corner).lib:$(TILE_DIR)/mlse_tile_shift_$(corner).lib \
+	  $(HANDOFF)/mlse_top/mlse_top_$(corner).spef:$(call TOP_FINAL_SPEF,$(corner))) $(HANDOFF)/mlse_top/mlse_top.v:$(TOP_FINAL_NETLIST); do \
+	  cmp -s $${pair%%:*} $${pair#*:} || { echo "$${pair%%:*} is not $${pair#*:}: run make handoff"; exit 1; }; done
+	@mkdir -p $(SCAN_SLACK_DIR)
+	$(call scan_slack_flat,$(SCAN_SLACK_DIR),SS,setup)
+	$(call scan_slack_flat,$(SCAN_SLACK_DIR),FF,hold)
+	$(call scan_slack_views,$(SCAN_SLACK_DIR),SS,setup,$(HANDOFF)/mlse_tile/mlse_tile_shift_SS.lib)
+	$(call scan_slack_views,$(SCAN_SLACK_DIR),FF,hold,$(HANDOFF)/mlse_tile/mlse_tile_shift_FF.lib)
+	$(call scan_slack_compare,$(SCAN_SLACK_DIR),$(SCAN_SLACK_DIR)) | tee $(SCAN_SLACK_DIR)/compare.txt
+
+# The comparison must fail with the tile's slow view read for hold at FF. Run after shift-view-timing,
+# on its flat slacks.
+shift-view-timing-selftest: $(TOP_CHAINS)
+	@test -f $(SCAN_SLACK_DIR)/flat_hold.txt || { echo "no flat slacks in $(SCAN_SLACK_DIR): run make shift-view-timing"; exit 1; }
+	@mkdir -p $(SCAN_SLACK_DIR)/selftest
+	cp $(SCAN_SLACK_DIR)/views_setup.txt $(SCAN_SLACK_DIR)/selftest/
+	$(call scan_slack_views,$(SCAN_SLACK_DIR)/selftest,FF,hold,$(HANDOFF)/mlse_tile/mlse_tile_shift_SS.lib)
+	@status=0; $(call scan_slack_compare,$(SCAN_SLACK_DIR),$(SCAN_SLACK_DIR)/selftest) \
+	  > $(SCAN_SLACK_DIR)/selftest/compare.txt || status=$$?; cat $(SCAN_SLACK_DIR)/selftest/compare.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^scan slack: FAIL' $(SCAN_SLACK_DIR)/selftest/compare.txt; then \
+	  echo "scan slack selftest: the comparison gave $$status on the slow tile view at FF"; exit 1; fi
+	@echo "scan slack selftest: the comparison failed on the wrong tile view as it must"
