@@ -306,10 +306,19 @@ proc tile_port_registers {} {
       } else {
         set ends [get_fanout -from $pin -endpoints_only]
       }
+      # Fan-in start points are clock pins, fan-out end points data pins, so
+      # each end is taken by its register's clock pin. The tiles' own clock
+      # gates, whose enables the outputs feed, are no port registers.
       foreach end $ends {
-        set name [get_full_name $end]
-        if {[dict exists $register_pins $name] && ![string match u_tile_r*_c*/* $name]} {
-          lappend clock_pins $name
+        set cell [get_cells -of_objects $end]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+          continue
+        }
+        foreach register_pin [get_pins -of_objects $cell] {
+          set name [get_full_name $register_pin]
+          if {[dict exists $register_pins $name] && ![string match u_tile_r*_c*/* $name]} {
+            lappend clock_pins $name
+          }
         }
       }
     }

@@ -167,11 +167,16 @@ proc match_tile_delays {stage views offset_cell delay_cell update} {
     remove_tile_delay $tile
   }
 
-  # Best offset, and for it the best count at each tile
+  # Best offset, and for it the best count at each tile. Each ps that the
+  # top's registers come later costs the port paths 5% of it in the early
+  # derate of their clocks (out_ready into the collector lost 30 ps when the
+  # choice went by the pairs alone), and each buffer a tenth of a ps, so the
+  # pairs are not bought with latency.
   set best ""
   foreach offset {0 1 -1 2 -2 3} {
     set worst 0.0
     set counts {}
+    set cost 0.0
     dict for {tile corners} $base {
       set tile_best ""
       for {set count -[tile_delay_count $tile]} {$count <= 3} {incr count} {
@@ -183,15 +188,22 @@ proc match_tile_delays {stage views offset_cell delay_cell update} {
           set moved [expr {$middle + $offset * $step + $count * $delay}]
           set tile_worst [expr {max($tile_worst, abs($moved) + $half)}]
         }
-        if {$tile_best eq "" || $tile_worst < [lindex $tile_best 1] - 0.1} {
-          set tile_best [list $count $tile_worst]
+        set tile_cost [expr {$tile_worst + 0.1 * abs($count)}]
+        if {$tile_best eq "" || $tile_cost < [lindex $tile_best 2]} {
+          set tile_best [list $count $tile_worst $tile_cost]
         }
       }
       dict set counts $tile [lindex $tile_best 0]
       set worst [expr {max($worst, [lindex $tile_best 1])}]
+      set cost [expr {$cost + 0.1 * abs([lindex $tile_best 0])}]
     }
-    if {$best eq "" || $worst < [lindex $best 1] - 0.1} {
-      set best [list $offset $worst $counts]
+    set offset_step 0.0
+    dict for {tile corners} $base {
+      set offset_step [expr {max($offset_step, [lindex [dict get $later $tile SS] 0] - [lindex [dict get $corners SS] 0])}]
+    }
+    set cost [expr {$cost + $worst + 0.1 * abs($offset) + 0.05 * max(0, $offset) * abs($offset_step)}]
+    if {$best eq "" || $cost < [lindex $best 3]} {
+      set best [list $offset $worst $counts $cost]
     }
   }
   lassign $best offset expected counts
