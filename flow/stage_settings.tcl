@@ -28,6 +28,10 @@ set clock_delay_buffer BUFx12f_ASAP7_75t_L
 # A tile whose pairs stand apart from the others' takes delay at its gate in
 # smaller steps.
 set tile_delay_buffer BUFx2_ASAP7_75t_L
+
+# The top's output registers take one such cell on their clock, for hold in
+# flat timing.
+set output_clock_buffer BUFx2_ASAP7_75t_L
 set clock_match_tolerance 8
 
 # The matching reads placement parasitics. Routing then made the top's

@@ -149,6 +149,33 @@ source $flow_dir/top/clock_pairs.tcl
 match_port_pairs matching $views $clock_delay_buffer {estimate_parasitics -placement}
 match_tile_delays matching $views $clock_delay_buffer $tile_delay_buffer {estimate_parasitics -placement}
 
+# Output registers
+# Flat timing counts the output budgets from the whole partition's mean
+# arrival, which the tiles' registers set, and at FF that lies about 13 ps
+# after the top's own registers once the pairs are matched, so out_dec kept
+# only +1.8 ps of hold there. The registers behind out_valid and out_dec take
+# one buffer of delay on their clock, leaf by leaf.
+set output_leaves {}
+foreach pin [get_fanin -to [get_ports {out_valid out_dec*}] -startpoints_only] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} {
+    continue
+  }
+  dict lappend output_leaves [[$iterm getNet] getName] [get_full_name $pin]
+}
+set output_delays 0
+dict for {net pins} $output_leaves {
+  set box [[[[$block findNet $net] getFirstOutput] getInst] getBBox]
+  set buffer [insert_buffer -buffer_cell $output_clock_buffer -load_pins [get_pins $pins] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name output_clock_delay -net_name output_clock_delay]
+  set_dont_touch [get_cells [get_full_name $buffer]]
+  incr output_delays
+}
+puts "cts output registers: [llength [concat {*}[dict values $output_leaves]]] on $output_delays leaves, each behind a delay buffer"
+detailed_placement
+estimate_parasitics -placement
+
 # Repair with scan_en switching, as in the tile
 unset_case_analysis [get_ports scan_en]
 repair_design
