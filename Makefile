@@ -94,6 +94,7 @@ synth-top: $(TOP_NETLIST)
 
 # Layout stages, from the floorplan to the hand-off views, and the project's own checks
 -include flow/layout.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/module_equivalence.mk
 OWN_CHECKS ?= reset-x reset-x-netlist cell-mix-tile cell-mix-top scan-shift-tile scan-shift-top flat-timing \
