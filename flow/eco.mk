@@ -51,9 +51,9 @@ $(TILE_ECO_DIR)/final.gds: $(TILE_ECO_DIR)/gds.sha
 
 # One session for each corner, as for the released views
 $(TILE_ECO_VIEWS) &: $(TILE_ECO_DIR)/views.sha
-	$(call eco_session,$(TILE_ECO_DIR),flow/tile/views.tcl,$(TILE_ECO_DIR)/views_SS.log,$(TILE_ENV) CORNER=SS)
-	$(call eco_session,$(TILE_ECO_DIR),flow/tile/views.tcl,$(TILE_ECO_DIR)/views_TT.log,$(TILE_ENV) CORNER=TT)
-	$(call eco_session,$(TILE_ECO_DIR),flow/tile/views.tcl,$(TILE_ECO_DIR)/views_FF.log,$(TILE_ENV) CORNER=FF)
+	$(call eco_session,$(TILE_ECO_DIR),flow/tile/views.tcl,$(TILE_ECO_DIR)/views_SS.log,$(TILE_ECO_ENV) CORNER=SS)
+	$(call eco_session,$(TILE_ECO_DIR),flow/tile/views.tcl,$(TILE_ECO_DIR)/views_TT.log,$(TILE_ECO_ENV) CORNER=TT)
+	$(call eco_session,$(TILE_ECO_DIR),flow/tile/views.tcl,$(TILE_ECO_DIR)/views_FF.log,$(TILE_ECO_ENV) CORNER=FF)
 
 eco-tile: $(TILE_ECO_FINAL) $(TILE_ECO_DIR)/final.gds $(TILE_ECO_VIEWS)
 
