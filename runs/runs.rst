@@ -421,6 +421,30 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules in every draw
      -
      - Release 1.2
+   * - eco-rehearsal-tile
+     - tile
+     - metal-only change on the released layout with spares: spare inverters 0 and 1 of cluster 7
+       spliced into _06016_; 0 cells added, moved or resized, 4 nets rerouted; sign-off frozen,
+       equiv, routing, timing, DRC, LVS, bench and gatesim passed
+     - 0 (+28.1; stage +19.9 before and after)
+     - 0
+     - +4.3 (stage +6.7 before and after)
+     -
+     - 0 beyond the stock rules, 36 of 72 windows
+     - 3,343.0
+     - Metal-only change rehearsal
+   * - eco-rehearsal-top
+     - top
+     - metal-only change on the released layout with spares: spare inverters 0 and 1 of cluster 49
+       spliced into _20328_; 0 cells added, moved or resized, 4 nets rerouted; sign-off frozen,
+       equiv, routing, timing, LVS, bench, gatesim and DRC passed
+     - 0 (+60.5; stage +66.1 before and after)
+     - 0
+     - +10.7 (stage +10.8 before and after)
+     -
+     - 0 beyond the stock rules, 294 of 1,470 windows
+     - 6,081.8
+     - Metal-only change rehearsal
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -123,6 +123,13 @@ SDC per mode) with a manifest in `build/handoff` and reads each back.
 `make release` is the same run with the release bars. It took 42
 minutes on 15 cores for release 1.2 (77 for release 1.1), with the machine to itself.
 
+A late fix can be made in metal alone with the spare cells that both levels carry. The change
+list `eco/LEVEL.eco` rewires pins to spares, and `make eco-rehearsal` routes both lists into
+copies of the released layouts, in `build/mlse_tile_eco` and `build/mlse_top_eco`, which
+`signoff/mlse_tile-eco.toml` and `signoff/mlse_top-eco.toml` sign off against the released DEF.
+Neither `make signoff` nor `make release` runs it. The run record is
+[runs/eco-rehearsal.rst](runs/eco-rehearsal.rst).
+
 ## Tools
 
 Sign-off uses the installed `signoff` command (`signoff help` lists its
