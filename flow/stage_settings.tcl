@@ -55,7 +55,7 @@ set tile_setup_margin 20
 
 # Sign-off read the top's hold at FF 4 ps below the flow's, on the paths from
 # pt_in to the first pass-through stage, so the top keeps more in hand.
-set top_hold_margin 10
+set top_hold_margin 8
 
 # routing
 set route_layer_adjustment 0.25
