@@ -30,8 +30,10 @@ set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set tile_delay_buffer BUFx2_ASAP7_75t_L
 
 # The top's output registers take one such cell on their clock, for hold in
-# flat timing.
+# flat timing. It drives twenty registers at 80 ps of slew at TT, over the
+# 54 ps target, so the routed stage sizes it up once the pairs are settled.
 set output_clock_buffer BUFx2_ASAP7_75t_L
+set output_clock_routed_buffer BUFx8_ASAP7_75t_L
 set clock_match_tolerance 8
 
 # The matching reads placement parasitics. Routing then made the top's

@@ -46,6 +46,27 @@ if {$worst > $clock_pair_trigger} {
 run_hook routed_repair $top_hold_margin $setup_margin
 check_routed_antennas route
 
+# Output registers' clock
+# Sized in place on the routed layout and its nets routed again, so that the
+# matched clock tree and the repairs stay as they are. Built as a BUFx8 from
+# the start, the tree and the repairs came out otherwise, and 20 port pairs
+# passed 30 ps at FF.
+set block [ord::get_db_block]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match output_clock_delay* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $output_clock_routed_buffer]
+    $inst setDoNotTouch 1
+    incr resized
+  }
+}
+if {$resized != 2} {
+  error "route: $resized output clock buffers, not 2"
+}
+route_again
+check_routed_antennas route
+
 set_case_analysis 0 [get_ports scan_en]
 puts "route violations: [detailed_route_num_drvs]"
 save_stage route
