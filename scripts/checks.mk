@@ -328,7 +328,7 @@ clock-levels-selftest: $(FLAT_INPUTS)
 READING_BUILD ?= $(BUILD)
 READING_NAME ?= this layout
 # the top's hold margin in flow/stage_settings.tcl
-READING_MARGIN ?= 10
+READING_MARGIN ?= 8
 READING_DIR ?= $(CHECK_DIR)/hold_reading
 READING_TOP = $(READING_BUILD)/mlse_top
 READING_TILE = $(READING_BUILD)/mlse_tile
