@@ -50,10 +50,10 @@ set hold_margin 5
 set setup_margin 0
 
 # The spare cells cost the tile's survivor loop about 10 ps at global
-# routing (setup +19.9 ps in the flow against +31.2 without them), so the
-# tile's repairs aim 20 ps past zero. At the top the margin stays at 0, where
-# the worst paths keep over 40 ps.
-set tile_setup_margin 20
+# routing (setup +19.9 ps in the flow against +31.2 without them). Repairing
+# the tile 20 ps past zero won that back, but drew 0.15 mW more a tile, 2.4 mW
+# over the block, whose bound is 139.0 mW, so the tile repairs to zero.
+set tile_setup_margin 0
 
 # Sign-off read the top's hold at FF 4 ps below the flow's, on the paths from
 # pt_in to the first pass-through stage, so the top keeps more in hand.
