@@ -316,3 +316,82 @@ release 1.1 sources and run record.
        recorded on both layouts.
      - make clock-slew at SS, TT and FF on releases 1.1 and 1.2; sign-off's
        clocks check at TT.
+
+Review of spare cells, the metal-only ECO stage and the shift views (release 1.3)
+---------------------------------------------------------------------------------
+
+Release 1.3 adds clusters of spare cells to the base layers of both levels, a metal-only ECO
+stage rehearsed on a change that keeps the function, and timing views of the shift mode. The RTL
+and the benches are those of release 1.2. The plan of the change was reviewed in the same way,
+against the requirements, the architecture plan and the release 1.2 sources and run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Dangling sweep. The scan stage's stitching ends by destroying every
+       tie cell and buffer whose output has no load. That takes each
+       cluster's spare buffers, and a TIEHI that drives nothing. With
+       dont_touch set the destroy stops with an error, and without it the
+       spares vanish without a message.
+     - serious
+     - The sweep skips dont_touch cells and every cell named ``spare_*``.
+       Every tie cell of a cluster drives spare inputs (TIEHI the NAND2,
+       AND2, AOI21, OAI21 and AO22, TIELO the rest).
+     - make spare-reach: spares counted by master in the placed,
+       scan-stage and final DEF of both levels, every cluster complete.
+   * - S2
+     - Own checks. A tied spare flop reads as "no scan flop" in the
+       floorplan check, and as an unclocked register pin in the
+       placed-design check and the hand-off read-back.
+     - serious
+     - Spares are counted apart. A spare flop passes only if its D and CLK
+       come from its own cluster's tie cell.
+     - make check-final, check-placed-tile, check-placed-top and the
+       read-back in make handoff pass on the new layouts. make
+       check-final-selftest, check-floorplan-selftest, check-placed-selftest
+       and handoff-selftest fail on a plain flop that is not a spare and on
+       a spare flop clocked from another cluster's tie.
+   * - S3
+     - Shift timing through the gates. OpenSTA passes no rising edge
+       through the kit's clock gate held open by ``scan_en``, so shift
+       views would lack the arcs of chains behind a gate, and flat shift
+       timing checks hops between gated and ungated flops against the
+       wrong edge.
+     - serious
+     - In the project's own shift sessions only the scan flops' SE pins are
+       held at 1, so the clock passes each gate on its rising edge.
+     - make flat-timing (shift mode clocks as many register pins as the
+       functional mode, 71,712), the read-back of the shift views at SS, TT
+       and FF in make handoff (arcs on every ``scan_in`` and ``scan_out``
+       bit), and make shift-view-timing (the views' scan slack against flat
+       timing, within 5 ps), each with its self-test.
+   * - S4
+     - Channel spares. Spares inside the pass-through channels would be
+       pushed out by legalisation, the margins' repeaters would lie over
+       80 um from a cluster, and the tile gates at mid-row 43 um from the
+       nearest crossing.
+     - moderate
+     - A spare in a pass-through channel joins that channel's region.
+       Clusters stand in both margins over each tile column and each
+       vertical channel, and at mid-row in each vertical channel.
+     - make spare-reach on the placed and final DEF: every cell within
+       the reach of a complete cluster (tile 25 um, top 40 um), every
+       cluster within 2 um of its planned site.
+   * - S5
+     - ECO and dont_touch. The ECO stage reads the released database with
+       its dont_touch flags, so rewiring a spare stops with an error.
+     - moderate
+     - The stage clears dont_touch on the spares that the ECO file names,
+       makes the edits and sets it again.
+     - make eco-rehearsal at both levels, signed off with
+       ``signoff/mlse_tile-eco.toml`` and ``signoff/mlse_top-eco.toml``:
+       frozen reports no cell added, removed, moved or resized, and four
+       nets rerouted at each level (run record *Metal-only change
+       rehearsal*).

@@ -731,9 +731,10 @@ Size
 ----
 
 The requirements estimate 27,000 cells for the tile, 15,000 of the top's own
-and 447,000 placed cells for the whole partition. The measured runs put the
-plan lower for the tile and far higher for the top, and the partition about
-8% below the estimate. The tile is smaller because the survivor loop, the
+and 447,000 placed cells for the whole partition. Release 1.3's layout (run
+make-signoff-6) puts the tile lower and the top far higher, and the partition
+19% below the estimate. The counts include the spare cells, 304 in the tile
+and 1,235 at the top. The tile is smaller because the survivor loop, the
 rotators and the branch metrics do not grow with the window, and the top is
 larger because its window buffer needs four read ports into 64 chunks of
 4 symbols, which the estimate did not foresee.
@@ -753,28 +754,28 @@ synthesized cells, buffers and ties aside, so 81,000 and 45,000.
 
    * - Level
      - Requirements' estimate
-     - Plan from measured runs, placed
+     - Placed, release 1.3 (make-signoff-6)
      - Limits' setting (size check allows 1.5 times)
      - Synthesized
    * - ``mlse_tile``
      - 27,000
-     - about 23,000
+     - 20,139
      - 54,000 (81,000)
      - |synth_tile_cells|
    * - ``mlse_top``, own cells
      - 15,000
-     - about 44,000
+     - 38,690
      - 30,000 (45,000)
      - |synth_top_cells|
    * - Whole partition, 16 tiles and top
      - 447,000
-     - about 412,000
+     - 360,914
      -
      - |synth_all_cells|
 
-Placement, the clock trees, the port buffers and hold repair add about 6% to
-the synthesized tile and about 30% to the top, most of it buffers on the
-long nets of the array.
+Placement, the clock trees, the port buffers, hold repair and the spares add
+about 11% to the synthesized tile and about 40% to the top, most of it buffers
+on the long nets of the array.
 
 
 Known risks

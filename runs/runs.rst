@@ -421,10 +421,33 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules in every draw
      -
      - Release 1.2
+   * - make-signoff-6
+     - both
+     - make signoff on the release 1.3 layout (commit e540e31): spare clusters at both levels,
+       tile delays and latency in the top's matching, output registers' clock delayed, top hold
+       margin 8 ps; SIGNOFF PASS at both levels, every own check passed, ``--record``
+     - tile +28.1, top +64.2, flat +19.9
+     - 0
+     - tile +4.3, top +8.1, flat +7.4
+     - top 0 over full capacity (2 tracks into the reserve)
+     - 0 beyond the stock rules
+     - 3,343.0 and 6,140.0
+     - Release 1.3
+   * - drc-draws-7
+     - tile
+     - sign-off DRC alone on the release 1.3 tile, seeds 101, 42, 15, 55 and 79, chosen from the
+       window clips of seeds 1 to 130; with the default draw all 72 windows read
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in every draw
+     -
+     - Release 1.3
    * - eco-rehearsal-tile
      - tile
-     - metal-only change on the released layout with spares: spare inverters 0 and 1 of cluster 7
-       spliced into _06016_; 0 cells added, moved or resized, 4 nets rerouted; sign-off frozen,
+     - metal-only change on the release 1.3 tile: spare inverters 0 and 1 of cluster 7 spliced
+       into _06016_; 0 cells added, removed, moved or resized, 4 nets rerouted; sign-off frozen,
        equiv, routing, timing, DRC, LVS, bench and gatesim passed
      - 0 (+28.1; stage +19.9 before and after)
      - 0
@@ -435,15 +458,15 @@ paths or report lines, the cause and the fix.
      - Metal-only change rehearsal
    * - eco-rehearsal-top
      - top
-     - metal-only change on the released layout with spares: spare inverters 0 and 1 of cluster 49
-       spliced into _20328_; 0 cells added, moved or resized, 4 nets rerouted; sign-off frozen,
-       equiv, routing, timing, LVS, bench, gatesim and DRC passed
-     - 0 (+60.5; stage +66.1 before and after)
+     - metal-only change on the release 1.3 top: spare inverters 0 and 1 of cluster 53 spliced
+       into _20328_; 0 cells added, removed, moved or resized, 4 nets rerouted; sign-off frozen,
+       equiv, routing, timing, LVS, bench and gatesim passed; DRC not run
+     - 0 (+64.2; stage +68.1 before and after)
      - 0
-     - +10.7 (stage +10.8 before and after)
+     - +8.1 (stage +8.4 before and after)
      -
-     - 0 beyond the stock rules, 294 of 1,470 windows
-     - 6,081.8
+     - not run
+     - 6,140.0
      - Metal-only change rehearsal
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,

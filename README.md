@@ -6,10 +6,9 @@ them into overlapping windows of 28 symbols and detects them in sixteen
 identical tiles under one top level, which restores the output order and
 carries a 480-bit bus of a neighbouring partition from north to south.
 
-![Routed top level, run make-signoff-5](doc/figures/top_final.png)
+![Routed top level, run make-signoff-6](doc/figures/top_final.png)
 
-The picture is the routed top of run `make-signoff-5` (release 1.2's layout, whose DEF run
-`release-1.2` rebuilt byte for byte): sixteen tiles in four
+The picture is the routed top of run `make-signoff-6` (release 1.3's layout): sixteen tiles in four
 rows, the input stage and window buffer in the west strip, the pass-through
 rows in the channels below rows 0 and 2, and the collector in the channel
 between rows 1 and 2. The routed tile of the same run is in
@@ -18,49 +17,49 @@ draws both from a build.
 
 ## Targets
 
-Figures come from run `release-1.2`, the `make release` of release 1.2 from a clean checkout of
-commit c15c4c2. Run `make-signoff-5` (commit c2015f7, the same layout, recorded in
-runs/signoff.csv) gave the same sign-off figures. The run records are in [runs/](runs/runs.rst).
+Figures come from run `make-signoff-6`, `make signoff` on release 1.3's layout at commit e540e31,
+recorded in runs/signoff.csv. The run records are in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +42.0 ps, top +62.9 ps, flat +31.2 ps | release-1.2 |
-| Hold, FF | slack at least 0 | tile +6.4 ps, top +9.9 ps, flat +6.4 ps | release-1.2 |
-| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | release-1.2 |
-| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | release-1.2 |
-| Tile cells | requirements' estimate 27,000; limits' setting 54,000, which the size check reads as the plan and allows 1.5 times | 18,082 synthesized, 19,529 placed | release-1.2 |
-| Top cells of its own | requirements' estimate 15,000; limits' setting 30,000 (45,000 allowed by the size check) | 27,674 synthesized, 37,000 placed | release-1.2 |
-| Whole partition | about 447,000 placed | 349,464 placed | release-1.2 |
-| Outline (die-area goal) | tile at most 6,402 um2, top at most 143,916 um2 | 6,401.2 and 143,915.1 um2 | release-1.2 |
-| Tile utilization | 56% | 55% placed, 57.8% routed (cells and taps) | release-1.2 |
-| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | release-1.2 |
-| SLVT cells | at most 35% per level | tile 6.1%, top 2.1% | release-1.2 |
-| Hold buffers | under 8% of the cell area at each level (the specification's bound is the tile's) | tile 1.71%, top 5.61% (goal 6.5%) | release-1.2 |
-| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.353%, top 1.360% (fed at M8 every 40 um), together 1.712% | release-1.2 |
-| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 275; all 296 flushed | release-1.2 |
-| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 22.9 ps, at SS); sign-off: port registers within 16.2 ps of the mean | release-1.2 |
-| Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 35.5 ps, top 41.2 ps (the layout flow reads the top at 51.1 ps at SS) | release-1.2 |
-| Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 15 tracks into the reserve) | release-1.2 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows carry over from release 1.1 (same layout); the top's new layout 980 of 1,470 windows over nine draws | release-1.2, drc-draws-6 |
-| Power, bench workload, TT | goal 153 mW for the block and at most release 1.1's 138.89 mW; 7.9 mW for a tile | 138.4 mW, of which 16 x 7.62 mW in the tiles | release-1.2 |
+| clk_dsp setup, SS 0.63 V 100 C, 5% OCV | 1.176 ns, slack at least 0 | tile +28.1 ps, top +64.2 ps, flat +19.9 ps | make-signoff-6 |
+| Hold, FF | slack at least 0; flat at least +5 ps | tile +4.3 ps, top +8.1 ps, flat +7.4 ps in both modes | make-signoff-6 |
+| Input rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-6 |
+| Output rate, bench workload | at least 10 symbols per cycle | 10.000 | make-signoff-6 |
+| Tile cells | requirements' estimate 27,000; limits' setting 54,000, which the size check reads as the plan and allows 1.5 times | 18,082 synthesized, 20,139 placed (304 of them spares) | make-signoff-6 |
+| Top cells of its own | requirements' estimate 15,000; limits' setting 30,000 (45,000 allowed by the size check) | 27,674 synthesized, 38,690 placed (1,235 of them spares) | make-signoff-6 |
+| Whole partition | about 447,000 placed | 360,914 placed | make-signoff-6 |
+| Outline (die-area goal) | tile at most 6,402 um2, top at most 143,916 um2 | 6,401.2 and 143,915.1 um2 | make-signoff-6 |
+| Tile utilization | 56% | 55.8% placed with spares (55.2% without), 58.8% routed (cells and taps) | make-signoff-6 |
+| Channels between tiles | at most 12 um | 11.664 um and 10.8 um | make-signoff-6 |
+| SLVT cells | at most 35% per level | tile 2.9%, top 4.9% | make-signoff-6 |
+| Hold buffers | under 8% of the cell area at each level (the specification's bound is the tile's) | tile 2.43%, top 6.38% (goal 6.5%), spares counted apart | make-signoff-6 |
+| Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.342%, top 1.360% (fed at M8 every 40 um), together 1.702% | make-signoff-6 |
+| Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 277; all 296 flushed | make-signoff-6 |
+| Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 20.3, 22.2 and 25.3 ps); sign-off: port registers within 45.5 ps of the mean (limit 58.8) | make-signoff-6 |
+| Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 36.0 ps, top 40.9 ps (the layout flow reads the top at 49.9 ps at SS) | make-signoff-6 |
+| Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 2 tracks into the reserve) | make-signoff-6 |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows over the default draw and five more; the top's default draw of 294 of 1,470 windows; the five further draws that this release asked for were not run | make-signoff-6, drc-draws-7 |
+| Power, bench workload, TT | at most 139.0 mW for the block; 7.9 mW for a tile | 138.77 mW, of which 16 x 7.63 mW in the tiles; spares' leakage 8.2 uW in all | make-signoff-6 |
+| Spare cells | at least 1% of the placed cells; every cell within 25 um (tile) or 40 um (top) of a complete cluster | tile 304 in 16 clusters (1.5%), worst reach 18.9 um; top 1,235 in 65 clusters (3.2%), worst reach 37.1 um | make-signoff-6 |
 
 ## Status
 
-Release 1.2 removes the top's hold cells at their causes. The reading of releases 1.0 and 1.1
-(runs/hold-reading.rst) found the window buffer's cells on shift hops between flops of different
-clock gates, and thousands of cells put in by repairs on estimates that priced wires on M5 and
-M6-M7 and missed extraction. The scan chains now keep each gate's flops together, the top's clock
-tree and routing stages price wires by the extraction rules, and the top is matched to the tiles
-by its worst port-register pair. The top's hold cells fell from 10.11% to 5.61% of its cell area
-(goal 6.5%, bar 8%), its cell area from 6,254.9 to 5,938.6 um2, flat hold at FF rose from +0.5 to
-+6.4 ps, and the block draws 138.4 mW against 138.89 mW. The tile is byte for byte release 1.1's,
-and no RTL changed. Release 1.2 is commit c15c4c2. One `make release` from a clean checkout of it (run `release-1.2`,
-42 minutes) rebuilt both levels from the RTL to GDS and ended in SIGNOFF PASS for `mlse_tile` and
-`mlse_top` under the release bars, with the power goals, the recorded figures of run
-`make-signoff-5` and an empty pending list, and every check of our own passed. The lock check
-printed N/A in that clone, which had no locked limits beside it, and passed on its own in the
-working checkout. The run record, with the hold cells of releases 1.0, 1.1 and 1.2 and the top's
-further DRC draws, is [runs/release-1.2.rst](runs/release-1.2.rst).
+Release 1.3 adds spare cells to the base layers of both levels, a metal-only ECO stage
+rehearsed at both levels, and timing views of the shift mode. No RTL changed. The tile carries 16
+clusters of 19 spare cells and the top 65, placed after global placement and tied off, within
+18.9 um of every tile cell and 37.3 um of every top cell. `make eco-rehearsal` splices a pair of
+spare inverters into one net of each level in metal alone, and the changes passed sign-off's
+frozen, equivalence, routing, timing, LVS and bench checks with no cell added or moved
+(run record [runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)). The project's own shift-mode timing
+now passes each clock gate on its rising edge, and the hand-off holds Liberty views of both
+levels in the shift mode at SS, TT and FF. Run `make-signoff-6` (commit e540e31) rebuilt nothing and ended in SIGNOFF PASS for `mlse_tile` and `mlse_top`, with every check of our own passed; the release run from a clean checkout follows. The run record is
+[runs/release-1.3.rst](runs/release-1.3.rst).
+
+Release 1.2 is commit c15c4c2, which `make release` still builds. It removed the top's hold cells
+at their causes: 5.61% of its cell area against 10.11%, setup +42.0 ps (tile) and +62.9 ps (top),
+flat +31.2 ps, hold +6.4 and +9.9 ps, flat +6.4 ps, and 138.39 mW (run record
+[runs/release-1.2.rst](runs/release-1.2.rst)).
 
 Release 1.1 is commit 08f15bb, which `make release` still builds. It recovered power with clock
 gates on the tile's register files and the top's window buffer: 138.89 mW against 191.4 mW, with
@@ -77,19 +76,16 @@ the clock gates. The tile keeps its outline and sizes its core inside it.
 
 What is still open or only partly covered:
 
-- DRC reads a sample of 10 um windows in each run. The tile's 72 windows, all read on release
-  1.1's identical tile, carry over. On the top's new layout the default draw and eight draws
-  aimed at the 22 windows that release 1.1's draws left unread outside the tiles have read 980 of
-  1,470 windows and 15 of the 22, without a marker beyond the stock rules; the other seven are in
-  none of the clips read, and 102 windows outside the tiles or across their edges are unread on
-  this layout (run record Release 1.2, section Further DRC draws).
-- 458 of the top's hold cells (0.60% of its cell area) are needed at neither corner on the routed
-  layout, 187 of them on the tiles' outputs; the cause was not found.
-- The input ports' 3,011 hold cells are the budgets' own cost, since no CRPR joins the reference
-  register's clock to the capture flop's.
-- The top's clock tree grew from 424 to 526 buffers, and its global routes take 15 tracks of the
-  routing reserve (1 in release 1.1), none over full capacity. Top setup fell from +70.0 to
-  +62.9 ps.
+- DRC reads a sample of 10 um windows in each run. The tile's 72 windows have all been read on
+  release 1.3's tile over the default draw and five more. At the top only the default draw ran
+  (294 of 1,470 windows, 237 of the 664 outside the tiles); the five further draws and the DRC of
+  the top's ECO rehearsal were not run (run record Release 1.3, section DRC draws).
+- The tile's setup is 13.9 ps below release 1.2's, the spare cells' cost on the survivor loop;
+  repairing it back cost 2.4 mW over the block, whose bound is 139.0 mW. Power is 138.77 mW.
+- The top's register tree carries 8 matching buffers and 8 delay cells ahead of tile gates for the
+  port pairs (worst flat pair 25.3 ps at FF against 30 ps), and its hold cells grew from 3,854 to
+  4,499, most on ``pt_in``'s paths, whose budget counts the derate over the whole insertion. 474
+  of them are needed at neither corner on the routed layout; the cause was not read.
 - The top's IR drop is 1.360% against its 1.5% share with the chip's M8 every 40 um for each rail.
 - The module proofs against release 1.0 cover the functional mode only (`scan_en` at 0), one way,
   and not glitches on the gated clocks.
