@@ -12,15 +12,15 @@ clk_ring at 100 MHz.
 The behaviour at the ports is specified in the Diabase-MLSE interface
 specification, and the floorplan and budgets are derived in the Diabase-MLSE
 design plan. Each table names the run that its figures come from. These
-notes describe release 1.2, whose layout was signed off in run make-signoff-5
-(the run record Release 1.2). Release 1.2 changed only the top's layout, to
-remove its hold cells at their causes; the tile, the outline, the pins and the
-supply pins are those of release 1.1, and the tile's of release 1.0's outline.
-The power, IR, clock arrival and scan tables come from run make-signoff-5.
-The outline, pin, supply-pin and port timing tables come from run
-release-1.0: the outline and the pins are unchanged, but the port figures of
-later releases differ by a few ps, because the clock's mean arrival moved (see
-Clocks), and their hand-off views hold them.
+notes describe release 1.3, whose layout was signed off in run make-signoff-6
+(the run record Release 1.3). Release 1.3 added spare cells to the base layers
+of both levels and the timing views of the shift mode; the outline, the pins
+and the supply pins are those of release 1.0. The power, IR, clock arrival,
+scan and shift tables come from run make-signoff-6. The outline, pin and
+supply-pin tables come from run release-1.0, since none of them has moved,
+and the port timing table too: the port figures of later releases differ by
+a few ps, because the clock's mean arrival moved (see Clocks), and their
+hand-off views hold them.
 
 
 Outline
@@ -154,7 +154,7 @@ Release 1.0 needed M8 every 20 um, because at 40 um its top dropped 1.719%,
 over its share (run record ir-feed). At 20 um release 1.1's top drops 1.026%
 on VDD and 0.843% on VSS.
 
-.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run make-signoff-5)
+.. list-table:: Static IR drop at TT, 0.70 V, bench workload (run make-signoff-6)
    :header-rows: 1
 
    * - Part
@@ -163,25 +163,25 @@ on VDD and 0.843% on VSS.
      - VSS
    * - Tile, from its M5 pins
      - 1.5%
-     - 0.353% (2.47 mV)
-     - 0.248% (1.74 mV)
+     - 0.342% (2.39 mV)
+     - 0.276% (1.94 mV)
    * - Top, from its M7 pins to the tiles' M5 pins
      - 1.5%
-     - 1.360% (9.5 mV, at ``u_tile_r0_c2``)
-     - 1.247% (8.7 mV, at ``u_tile_r3_c1``)
+     - 1.360% (9.52 mV, at ``u_tile_r0_c2``)
+     - 1.248% (8.74 mV, at ``u_tile_r3_c1``)
    * - Block, tile and top together
      - 3%
-     - 1.712%
-     - 1.496%
+     - 1.702%
+     - 1.524%
    * - Left for the chip's grid of the specification's 3% per rail
      - none
-     - 1.288% (9.0 mV)
-     - 1.504% (10.5 mV)
+     - 1.298% (9.1 mV)
+     - 1.476% (10.3 mV)
 
 The budgets give the whole of the specification's 3% per rail to the tile and
 the top, so on paper nothing is left for the chip's grid. On the measured
-drops the chip's grid, from its bumps down to its M8 straps, can take 1.288%
-on VDD and 1.504% on VSS. Once the chip's M8 pitch and offsets are known, the
+drops the chip's grid, from its bumps down to its M8 straps, can take 1.298%
+on VDD and 1.476% on VSS. Once the chip's M8 pitch and offsets are known, the
 block's IR check should be run again with the real crossings as its feed
 points (``make supply-points`` writes them from the top's grid).
 
@@ -195,28 +195,31 @@ are inside the block, in the configuration crossing, so the chip can treat
 them as unrelated at the pins.
 
 Inside, one tree reaches the top's own registers and the sixteen tile clock
-gates, and each tile's tree starts at its gate. The tiles' registers arrive
-on average at 421.3 ps at SS and 273.2 ps at FF, against 417.6 ps and
-265.0 ps at the top's registers on the tiles' ports (layout). Half of the
-top's registers, those of the window buffer, sit behind clock gates of their
-own, and arrive 10 ps after the others at SS and 5 ps after them at FF. The
-port budgets are counted from the mean arrival at the registers, so the chip's
-clock should reach the block's pin earlier than the chip's registers by
-that mean.
+gates, and each tile's tree starts at its gate. The top's registers on the
+tiles' ports are matched to the tiles' registers pair by pair: the top's
+registers take matching buffers behind their root, and eight of the tile
+gates one delay cell each ahead of them, so that every port-register pair
+lies within 25.3 ps (make clock-levels). Half of the top's registers, those
+of the window buffer, sit behind clock gates of their own. The 41 registers
+behind ``out_valid`` and ``out_dec`` take one more buffer on their clock, so
+that the outputs keep hold against the partition's mean (see below). The port
+budgets are counted from the mean arrival at the registers, so the chip's
+clock should reach the block's pin earlier than the chip's registers by that
+mean.
 
 Which mean a view counts from depends on the registers it loads. The block's
 own sign-off and its hand-off views count from the top's own registers (the
 table below). Flat timing of the whole partition, which loads the tiles'
 65,456 registers too, counts from the mean of all of them: in the layout
-flow's timing 422.9 ps at SS, 326.9 ps at TT and 271.7 ps at FF, against
-424.9 ps and 271.2 ps for the top's own registers at SS and FF in the same
-timing, so the two references lie within 2 ps of each other (in release 1.1
-they lay 9.6 ps apart at FF, and ``out_dec`` had +0.5 ps of hold flat). A chip
-that times the block flat, or from its hand-off views, sees the same budgets
-to within those 2 ps. The sign-off extraction reads the top's mean about 5 ps
-later than the layout flow's.
+flow's timing 437.4 ps at SS, 336.2 ps at TT and 278.1 ps at FF, against
+436.0 ps and 270.5 ps for the top's own registers at SS and FF in the same
+timing (make port-reference and make hold-reading). At FF the two references
+lie 7.6 ps apart, and the output registers' extra buffer keeps ``out_dec`` at
++21.0 ps of flat hold at FF (+64.0 ps against the top's own mean). A chip that
+times the block flat sees budgets up to 7.6 ps tighter at FF than its hand-off
+views give.
 
-.. list-table:: Clock arrival from the pin to the registers, in ps (run make-signoff-5)
+.. list-table:: Clock arrival from the pin to the registers, in ps (run make-signoff-6)
    :header-rows: 1
    :widths: 12 8 18 20 22 20
 
@@ -228,40 +231,40 @@ later than the layout flow's.
      - Port registers, furthest from the mean (sign-off)
    * - clk_dsp
      - SS
-     - 430.6
-     - 225.1 to 480.0
-     - 377.5 to 439.6
-     - 16.2
+     - 440.9
+     - 239.1 to 506.8
+     - 386.9 to 459.4
+     - 45.5
    * - clk_dsp
      - TT
-     - 332.5
+     - 335.0
      - not reported
-     - 296.2 to 342.0
-     - 15.2
+     - 294.3 to 356.9
+     - 43.1
    * - clk_dsp
      - FF
-     - 276.6
-     - 151.9 to 308.3
-     - 244.1 to 286.5
-     - 16.1
+     - 275.0
+     - 156.6 to 325.7
+     - 241.7 to 298.6
+     - 41.3
    * - clk_ring
      - SS
-     - 72.8
-     - 65.8 to 79.6
-     - 55.1 to 59.3
-     - 0.5
+     - 72.4
+     - 66.2 to 80.2
+     - 49.4 to 53.7
+     - 0.7
    * - clk_ring
      - TT
-     - 54.2
+     - 53.4
      - not reported
-     - 43.6 to 47.0
-     - 0.6
+     - 37.9 to 41.3
+     - 0.7
    * - clk_ring
      - FF
-     - 43.6
-     - 39.4 to 47.6
-     - 36.6 to 39.5
-     - 0.6
+     - 42.7
+     - 39.0 to 47.0
+     - 31.7 to 34.5
+     - 0.7
 
 The three arrival columns are measured differently. The sign-off's mean lies
 midway between the early and the late arrival, averaged over the top's own
@@ -269,15 +272,15 @@ registers of the clock (6,165 on clk_dsp, 91 on clk_ring), with the
 constraints' BUFx2 driving the pin. The layout's range covers every sink of
 the top's tree with the 5% early and late derates. The timing view gives the
 rising edge for a 20 ps slew at the pin, with no driver.
-The spread is taken over 1,189 clk_dsp port registers against a limit of
+The spread is taken over 1,190 clk_dsp port registers against a limit of
 58.8 ps (5% of the period), and over 60 clk_ring port registers against
-500 ps. Release 1.1 had its clk_dsp mean at 448.4 ps at SS, 336.4 ps at TT
-and 272.7 ps at FF, and release 1.0 at 429.5, 327.5 and 269.3 ps, so against
-release 1.1 the chip's clock may now reach the pin 17.8 and 3.9 ps later at
-SS and TT and must reach it 3.9 ps earlier at FF for the same budgets. The
-clock slew at the registers is 41.2 ps at TT in sign-off (the limit of 54 ps
-is read there), on a window buffer flop; the layout flow reads 51.1 ps at SS
-and 37.8 ps at FF.
+500 ps. The register furthest from the mean is an ``out_dec`` register behind
+its extra buffer. Release 1.2 had its clk_dsp mean at 430.6 ps at SS, 332.5 ps
+at TT and 276.6 ps at FF, so against release 1.2 the chip's clock must now
+reach the pin 10.3 and 2.5 ps earlier at SS and TT, and may reach it 1.6 ps
+later at FF, for the same budgets. The clock slew at the registers is 40.9 ps at TT in
+sign-off (the limit of 54 ps is read there), on a window buffer flop; the
+layout flow reads 49.9 ps at SS and 37.2 ps at FF (make clock-slew).
 
 
 Port timing
@@ -399,11 +402,13 @@ the data may arrive after the edge at the pin, because the block's registers
 see that edge later.
 
 The views of this table model the functional mode, and the shift mode has
-views of its own (see Shift mode). In sign-off, shift kept at least 1,002.4 ps of setup slack at SS and
-1.1 ps of hold slack at FF. In the functional mode the worst setup path lies
-inside the input stage, from ``minus_sine_digits`` to a derotator's
-``sum_quadrature_q``, with 115.4 ps of slack at SS, and the worst hold slack
-is 1.1 ps at FF, from ``pt_in[23]`` into the first pass-through stage.
+views of its own (see Shift mode). In sign-off (run make-signoff-6), the top's
+worst setup path at SS runs from ``out_ready`` into the collector's output
+registers, with 64.2 ps of slack, and its worst hold slack is 8.1 ps at FF,
+on a scan hop between two pass-through flops;
+the tile's are 28.1 ps, inside its survivor loop, and 4.3 ps, from
+``win_valid`` into its port register. In shift, the top kept 1,022.9 ps of
+setup at SS and 8.1 ps of hold at FF.
 
 ``rst_dsp_n`` and ``rst_ring_n`` are asynchronous and have no port budget.
 Inside, each enters its two-flop synchronizers over wires bounded to
@@ -523,12 +528,15 @@ Scan
 ----
 
 Every flop is a scan flop. The block has 280 chains at its pins, sixteen in
-each tile and 24 of the top's own, and holds 71,712 flops in all.
+each tile and 24 of the top's own, and holds 71,712 flops in all. The spare
+cells' 642 flops (two in each of the tiles' 256 clusters and the top's 65)
+are on no chain: their D and clock are tied low, and a test program sees
+them as absent.
 ``scan_in[16 t + c]`` and ``scan_out[16 t + c]`` carry chain c of tile t,
 where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
 ``scan_out[256 + c]`` carry top chain c.
 
-.. list-table:: Scan chains (layout of run make-signoff-5)
+.. list-table:: Scan chains (layout of run make-signoff-6)
    :header-rows: 1
 
    * - Ports
@@ -542,7 +550,7 @@ where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
    * - 256 to 278
      - top chains 0 to 22
      - clk_dsp
-     - 251 to 275, kept whole by clock gate
+     - 254 to 277, kept whole by clock gate
    * - 279
      - top chain 23
      - clk_ring
@@ -550,7 +558,7 @@ where t = 4 r + col for ``u_tile_r<r>_c<col>``. ``scan_in[256 + c]`` and
 
 For shifting, both clocks run at 10 ns and ``scan_en`` is high, which also
 opens every clock gate: the tiles' gates, the gates of the tiles' register
-files and those of the window buffer. 275 shift cycles (2.75 us) load all chains.
+files and those of the window buffer. 277 shift cycles (2.77 us) load all chains.
 Each flop drives the next one's scan input from its inverted output, so the
 polarity along a chain alternates and is taken from the netlist, which holds
 the order. The layout flow also lists each chain with its clock and length in
@@ -630,7 +638,7 @@ at 1 instead and leave the gates' SE pins free, as our own sessions do.
 sign-off reads the gates correctly and is given ``scan_en`` as the
 constraints hold it.
 
-.. list-table:: Flat shift timing by class, worst slack in ps (make flat-timing, release 1.2 layout)
+.. list-table:: Flat shift timing by class, worst slack in ps (make flat-timing, run make-signoff-6)
    :header-rows: 1
 
    * - Paths
@@ -639,52 +647,50 @@ constraints hold it.
      - Scan hops, setup at SS
      - Scan hops, hold at FF
    * - top to tile
-     - 9,333.4
-     - 32.3
+     - 9,349.4
+     - 32.5
      - none
      - none
    * - tile to top
-     - 9,128.0
-     - 43.4
+     - 9,279.6
+     - 43.3
      - none
      - none
    * - across gates (top)
-     - 9,088.3
-     - 16.2
-     - 9,749.7
-     - 16.2
+     - 9,067.9
+     - 15.0
+     - 9,719.9
+     - 15.0
    * - port to tile
-     - 4,540.3
-     - 29.9
-     - 4,540.3
-     - 29.9
+     - 4,509.7
+     - 44.9
+     - 4,509.7
+     - 44.9
    * - tile to port
-     - 4,545.7
-     - 61.6
-     - 4,545.7
-     - 61.6
+     - 4,560.5
+     - 41.6
+     - 4,560.5
+     - 41.6
    * - inside tiles
-     - 8,855.2
-     - 6.4
-     - 9,748.1
-     - 6.4
+     - 8,843.9
+     - 7.4
+     - 9,769.5
+     - 7.4
    * - inside top
-     - 1,012.1
-     - 9.5
-     - 4,368.4
-     - 10.5
+     - 1,021.5
+     - 8.4
+     - 4,507.6
+     - 8.4
 
 "Across gates" are the paths inside the top between flops of two different
 clock gates, or between a gated and an ungated flop. The scan hops are the
 paths that end at an SI pin or a scan output. The timer also checks the scan
 flops' D pins in shift, and the other columns include those paths. The worst
-cross-gate scan hop at FF runs from the input stage's
-``rotate_samples[39]`` into the window buffer's ``g_chunk[44].g_half[1]``.
-Shift and func clock the same 71,712 register pins at SS and at FF. With
-``scan_en`` held at the port in OpenSTA (make flat-timing-selftest), shift
-clocked only 3,184 of them at FF, the top's flops outside the window buffer.
+cross-gate scan hop at FF runs between two chunks of the window buffer
+(chunk 53 to chunk 52). Shift and func clock the same 71,712 register pins at
+SS and at FF.
 
-.. list-table:: Worst scan port slack in ps, the top with the tile's shift views against flat (make shift-view-timing, release 1.2 layout)
+.. list-table:: Worst scan port slack in ps, the top with the tile's shift views against flat (make shift-view-timing, run make-signoff-6)
    :header-rows: 1
 
    * - Ports
@@ -693,31 +699,31 @@ clocked only 3,184 of them at FF, the top's flops outside the window buffer.
      - Views
    * - tile chains in
      - setup at SS
-     - 4,538.76
-     - 4,538.91
+     - 4,513.91
+     - 4,514.02
    * - tile chains in
      - hold at FF
-     - 30.72
-     - 30.53
+     - 38.56
+     - 38.39
    * - tile chains out
      - setup at SS
-     - 4,589.27
-     - 4,588.33
+     - 4,611.78
+     - 4,610.73
    * - tile chains out
      - hold at FF
-     - 86.08
-     - 86.09
+     - 78.95
+     - 78.96
    * - top chains in, out
      - hold at FF
-     - 21.31, 75.45
-     - 21.31, 75.45
+     - 24.59, 79.48
+     - 24.59, 79.48
    * - ``scan_in[279]``, ``scan_out[279]``
      - hold at FF
-     - 51.65, 261.37
-     - 51.65, 261.37
+     - 44.67, 203.70
+     - 44.67, 203.70
 
-No port bit differs by more than 1.74 ps (``scan_out[88]``, setup), against a
-tolerance of 5 ps. Both sessions read the top's hand-off constraints of the
+No port bit differs by more than 2.84 ps (``scan_out[102]``, setup), against
+a tolerance of 5 ps. Both sessions read the top's hand-off constraints of the
 shift mode, whose delays count from the clock at the port, so they time the
 ports against the same edges.
 
@@ -728,11 +734,11 @@ Power
 Power comes from the top bench's workload run, 992 clk_dsp cycles at
 1.178 ns with the input at ten symbols per cycle, at TT on extracted wires.
 The simulation has no cell delays, so glitch power is left out. Each tile
-counts with the 7.62 mW of the tile bench's back-to-back run, in which every
+counts with the 7.63 mW of the tile bench's back-to-back run, in which every
 burst comes as soon as the tile can take it, while at the workload's rate a
 tile is busy about 88% of the time. The tiles' share is therefore on the high side.
 
-.. list-table:: Power at TT, bench workload, in mW (run make-signoff-5)
+.. list-table:: Power at TT, bench workload, in mW (run make-signoff-6)
    :header-rows: 1
 
    * - Part
@@ -740,27 +746,28 @@ tile is busy about 88% of the time. The tiles' share is therefore on the high si
      - Clock tree
      - Leakage
    * - Top's own cells
-     - 16.43
-     - 2.43
-     - 0.08
+     - 16.74
+     - 2.48
+     - 0.10
    * - One tile
-     - 7.62
-     - 1.01
-     - 0.037
+     - 7.63
+     - 1.05
+     - 0.033
    * - Sixteen tiles
-     - 121.96
-     - 16.11
-     - 0.59
+     - 122.03
+     - 16.81
+     - 0.53
    * - Block
-     - 138.39
-     - 18.54
-     - 0.67
+     - 138.77
+     - 19.29
+     - 0.62
 
-The workload used 161.7 nJ in 1,168.6 ns. Release 1.0 drew 191.42 mW, and the
+The workload used 162.2 nJ in 1,168.6 ns. Release 1.0 drew 191.42 mW, and the
 clock gates of the register files and the window buffer make the difference;
-release 1.1 drew 138.89 mW, and release 1.2's fewer hold cells save the top
-0.5 mW. The clock and leakage sums of the
-block add the top's figures to sixteen times the tile's.
+release 1.2 drew 138.39 mW, and release 1.3's tile delays, output register
+buffer and hold cells add 0.3 mW at the top. The spare cells draw 0.41 uW of
+leakage in a tile and 1.66 uW at the top, and nothing else. The clock and
+leakage sums of the block add the top's figures to sixteen times the tile's.
 
 
 Hand-off views
