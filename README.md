@@ -48,7 +48,7 @@ recorded in runs/signoff.csv. The run records are in [runs/](runs/runs.rst).
 Release 1.3 adds spare cells to the base layers of both levels, a metal-only ECO stage
 rehearsed at both levels, and timing views of the shift mode. No RTL changed. The tile carries 16
 clusters of 19 spare cells and the top 65, placed after global placement and tied off, within
-18.9 um of every tile cell and 37.3 um of every top cell. `make eco-rehearsal` splices a pair of
+18.9 um of every tile cell and 37.1 um of every top cell. `make eco-rehearsal` splices a pair of
 spare inverters into one net of each level in metal alone, and the changes passed sign-off's
 frozen, equivalence, routing, timing, LVS and bench checks with no cell added or moved
 (run record [runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)). The project's own shift-mode timing
