@@ -16,11 +16,9 @@ notes describe release 1.3, whose layout was signed off in run make-signoff-6
 (the run record Release 1.3). Release 1.3 added spare cells to the base layers
 of both levels and the timing views of the shift mode; the outline, the pins
 and the supply pins are those of release 1.0. The power, IR, clock arrival,
-scan and shift tables come from run make-signoff-6. The outline, pin and
-supply-pin tables come from run release-1.0, since none of them has moved,
-and the port timing table too: the port figures of later releases differ by
-a few ps, because the clock's mean arrival moved (see Clocks), and their
-hand-off views hold them.
+scan and shift tables come from run make-signoff-6. The port timing table
+comes from the views of run make-signoff-6, and the outline, pin and
+supply-pin tables from run release-1.0, since none of them has moved.
 
 
 Outline
@@ -300,7 +298,7 @@ on the clock and data pins and a 4 fF load. For inputs the table gives setup
 and hold, the worst over the bits of the group and both data edges. For
 outputs it gives the latest and the earliest clock-to-output of the group.
 
-.. list-table:: Port budgets and the timing view at the pins, in ps (run release-1.0)
+.. list-table:: Port budgets and the timing view at the pins, in ps (run make-signoff-6)
    :header-rows: 1
    :widths: 24 8 8 10 10 20 20
 
@@ -316,88 +314,90 @@ outputs it gives the latest and the earliest clock-to-output of the group.
      - clk_dsp
      - 470
      - 470
-     - -31.5 / 354.1
-     - -35.3 / 213.4
+     - -38.3 / 319.2
+     - -52.8 / 198.4
    * - ``in_ready``
      - out
      - clk_dsp
      - 470
      - 470
-     - 653.6 / 621.5
-     - 380.8 / 370.0
+     - 645.7 / 608.8
+     - 384.4 / 368.2
    * - ``out_ready``
      - in
      - clk_dsp
      - 590
      - 590
-     - -23.8 / 307.6
-     - -28.8 / 195.1
+     - 41.3 / 281.2
+     - -12.4 / 191.1
    * - ``out_valid``, ``out_dec``
      - out
      - clk_dsp
      - 590
      - 590
-     - 614.5 / 552.1
-     - 361.9 / 328.6
+     - 658.2 / 561.2
+     - 396.2 / 340.1
    * - ``pt_in``
      - in
      - clk_dsp
      - 530
      - 530
-     - -153.7 / 352.0
-     - -119.0 / 225.6
+     - -119.1 / 297.2
+     - -110.1 / 204.9
    * - ``pt_out``
      - out
      - clk_dsp
      - 530
      - 530
-     - 649.0 / 552.3
-     - 375.3 / 330.7
+     - 683.1 / 554.7
+     - 392.0 / 328.5
    * - ``ring_in``, ``ring_shift_in``, ``ring_update_in``
      - in
      - clk_ring
      - 4,500
      - 4,500
-     - 163.6 / 30.3
-     - 91.3 / 23.1
+     - 199.8 / 0.0
+     - 104.3 / 8.4
    * - ``ring_out``, ``ring_shift_out``, ``ring_update_out``
      - out
      - clk_ring
      - 4,500
      - 4,500
-     - 306.7 / 274.9
-     - 184.0 / 159.7
+     - 221.1 / 161.4
+     - 118.5 / 92.0
    * - ``scan_in[278:0]``
      - in
      - clk_dsp
      - 588
      - 5,000
-     - -112.9 / 336.4
-     - -76.6 / 216.7
+     - -71.3 / 315.0
+     - -68.3 / 207.7
    * - ``scan_in[279]``
      - in
      - clk_ring
      - 5,000
      - 5,000
-     - 41.9 / 34.7
-     - 13.9 / 22.9
+     - 83.2 / -17.9
+     - 58.8 / -22.6
    * - ``scan_out[278:0]``
      - out
      - clk_dsp
      - 588
      - 5,000
-     - 813.2 / 573.4
-     - 506.2 / 335.9
+     - 799.6 / 558.0
+     - 483.0 / 343.2
    * - ``scan_out[279]``
      - out
      - clk_ring
      - 5,000
      - 5,000
-     - 406.7 / 380.9
-     - 246.4 / 232.2
+     - 457.0 / 443.6
+     - 277.3 / 259.2
 
-For example, at SS ``out_ready`` may arrive up to 23.8 ps after the clk_dsp
-edge at the pin and must stay 307.6 ps after it. A negative setup means that
+For example, at SS the input beat may arrive up to 38.3 ps after the clk_dsp
+edge at the pin and must stay 319.2 ps after it, while ``out_ready`` must
+arrive 41.3 ps before the edge, since the output registers that it enables see
+the edge later by their extra buffer only. A negative setup means that
 the data may arrive after the edge at the pin, because the block's registers
 see that edge later.
 
