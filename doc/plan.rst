@@ -608,6 +608,40 @@ at RTL freeze. The collector did not stay in the east strip: fenced there, it
 missed timing by 518 ps, and left free it settles in the channel between rows
 1 and 2, where the four rows' returns meet (run ``place-top-fences``).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells in their base layers, so that a
+late fix can be made in metal alone. A cluster holds 19 LVT cells: three
+inverters, three buffers, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2,
+AO22, two flops and a TIELO and a TIEHI that tie every input. Outputs are left
+open, and the spare flops are on no scan chain. The placement stage adds the
+clusters after global placement, so legalisation fits them among the logic.
+
+.. list-table:: Spare cell clusters
+   :header-rows: 1
+
+   * - Level
+     - Sites
+     - Clusters
+     - Reach
+   * - ``mlse_tile``
+     - a 4 x 4 grid over the core
+     - 16
+     - every cell within 25 um of a cluster
+   * - ``mlse_top``
+     - mid-row in each vertical channel, every crossing, each tile column in
+       the horizontal channels, the north and south margins over each column,
+       channel and end of the array, nine down the west strip and five along
+       the east strip
+     - 65
+     - every cell outside the tiles within 40 um
+
+The reach is the Manhattan distance from a cell to the centre of a complete
+cluster, and every cluster stays within 2 um of its site. The spares are at
+least 1% of each level's placed cells. A cluster in a pass-through channel
+joins that channel's region, so the legalizer keeps it there.
+
 Layers and pins
 ~~~~~~~~~~~~~~~
 
