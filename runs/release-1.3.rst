@@ -6,8 +6,35 @@ rehearsed at both levels, and timing views of the shift mode, with the shift mod
 clock gates in every session of our own. No RTL changed, and the benches and their vectors are
 those of release 1.2. Both levels have a new layout, since the spares sit among the logic.
 
-The layout was signed off in run make-signoff-6 at commit e540e31, ``make signoff`` with
-``--record``, which passed at both levels and in every check of our own (section Sign-off).
+Release 1.3 is commit c8033b3. It was cut by one ``make release`` in a fresh clone of that commit,
+placed beside the locked limits so that the lock check ran, with ``build/`` as a plain folder, an
+empty environment and an empty HOME, on the 15-core machine with nothing else running; the run
+(release-1.3) took 48 minutes. Both levels passed the sign-off command's release bars, with the lock
+check, the power goals, the record check against ``runs/signoff.csv`` of run make-signoff-6
+(``make signoff`` on the same layout at commit e540e31) and nothing pending, and every check of our
+own passed::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan slack: pass, views and flat timing within 2.84 ps (tolerance 5 ps)
+
+The routed DEFs of the release run are make-signoff-6's byte for byte (tile 85ef454b..., top
+066c060e...):
+
+=================  ================================================================
+View               SHA-256
+=================  ================================================================
+mlse_tile.lef      6ce0269a9757b17d8d1121057e09c04419933ff9337a9d2580eb038421e567f0
+mlse_tile.v        81d0b21109d62a949aa18f397d296cf8a3a4b8f9ee51f3374e4c3579fc3d743c
+mlse_top.lef       c4662954b580d7aa7e48013b1c8998fa037330d54f2211128959b26dc12b4352
+mlse_top.v         82200dbbad756523a70fc70900ae344b08bde566b66bd7baddec31a40c753496
+=================  ================================================================
+
+The LEF abstracts are release 1.2's, since the outline, the pins and the obstructions did not
+change.
 
 Spare cells
 -----------

@@ -433,6 +433,18 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules
      - 3,343.0 and 6,140.0
      - Release 1.3
+   * - release-1.3
+     - both
+     - make release from a clean checkout of c8033b3 beside the locked limits, 48 minutes:
+       SIGNOFF PASS at both levels under the release bars, lock passed, record 15 and 18 of 15
+       and 18, every own check passed; both DEFs byte for byte make-signoff-6's
+     - tile +28.1, top +64.2, flat +19.9
+     - 0
+     - tile +4.3, top +8.1, flat +7.4
+     - top 0 over full capacity (2 tracks into the reserve)
+     - 0 beyond the stock rules
+     - 3,343.0 and 6,140.0
+     - Release 1.3
    * - drc-draws-7
      - tile
      - sign-off DRC alone on the release 1.3 tile, seeds 101, 42, 15, 55 and 79, chosen from the

@@ -18,7 +18,9 @@ draws both from a build.
 ## Targets
 
 Figures come from run `make-signoff-6`, `make signoff` on release 1.3's layout at commit e540e31,
-recorded in runs/signoff.csv. The run records are in [runs/](runs/runs.rst).
+recorded in runs/signoff.csv. Run `release-1.3`, the `make release` of release 1.3 from a clean
+checkout of commit c8033b3, rebuilt the same layout byte for byte and gave the same sign-off
+figures. The run records are in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +55,13 @@ spare inverters into one net of each level in metal alone, and the changes passe
 frozen, equivalence, routing, timing, LVS and bench checks with no cell added or moved
 (run record [runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)). The project's own shift-mode timing
 now passes each clock gate on its rising edge, and the hand-off holds Liberty views of both
-levels in the shift mode at SS, TT and FF. Run `make-signoff-6` (commit e540e31) rebuilt nothing and ended in SIGNOFF PASS for `mlse_tile` and `mlse_top`, with every check of our own passed; the release run from a clean checkout follows. The run record is
+levels in the shift mode at SS, TT and FF. Release 1.3 is commit c8033b3. One `make release` from a clean checkout of it, beside the locked
+limits, with an empty environment and HOME (run `release-1.3`, 48 minutes), rebuilt both levels
+from the RTL to GDS and ended in SIGNOFF PASS for `mlse_tile` and `mlse_top` under the release
+bars, with the lock check, the power goals, the recorded figures of run `make-signoff-6` and an
+empty pending list, and every check of our own passed. Its routed DEFs are make-signoff-6's byte
+for byte. The top's five further DRC draws and the DRC of the top's ECO rehearsal were not run
+(see the list below). The run record is
 [runs/release-1.3.rst](runs/release-1.3.rst).
 
 Release 1.2 is commit c15c4c2, which `make release` still builds. It removed the top's hold cells
@@ -117,8 +125,8 @@ clusters of both levels (complete, tied, on their sites and within reach of ever
 writes the hand-off views (GDS, LEF, Liberty of each mode, netlist, SPEF, one stand-alone SDC per
 mode) with a manifest in `build/handoff`, reads each back and compares the scan slack of the shift
 views with flat timing.
-`make release` is the same run with the release bars. It took 42
-minutes on 15 cores for release 1.2 (77 for release 1.1), with the machine to itself.
+`make release` is the same run with the release bars. It took 48
+minutes on 15 cores for release 1.3 (42 for release 1.2), with the machine to itself.
 
 A late fix can be made in metal alone with the spare cells that both levels carry. The change
 list `eco/LEVEL.eco` rewires pins to spares, and `make eco-rehearsal` routes both lists into
