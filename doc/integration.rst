@@ -519,9 +519,9 @@ decisions out sends five more beats and the receiver drops their decisions.
 The interface specification gives no latency from input to output, and none
 was measured at the top.
 
-``pt_out`` is ``pt_in`` of two clk_dsp cycles earlier, through either reset.
-Its 960 flops have no reset, so ``pt_out`` is unknown only in the first two
-cycles after clk_dsp starts.
+``pt_out`` is ``pt_in`` of two clk_dsp cycles earlier while ``scan_en`` is 0,
+through either reset. Its 960 flops have no reset, so ``pt_out`` is unknown
+only in the first two cycles after clk_dsp starts.
 
 
 Scan

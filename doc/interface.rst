@@ -234,9 +234,11 @@ Pair p is window 2p in slot A (slot bit 0) and window 2p+1 in slot B (slot
 bit 1). Both windows of a pair run on one tile with one configuration.
 Pairs are assigned in order, and the configuration of each pair is the
 clk_dsp configuration at the moment it is assigned, so settings change in
-pair order. A pair is assigned no earlier than the cycle after the beat with
-its last symbol (stream symbol 2K*p + 2K + 3) has been written to the window
-buffer, which happens at the third clk_dsp edge after the beat was accepted.
+pair order. A beat is written to the window buffer at the fourth clk_dsp
+edge after it was accepted. A pair is assigned at the fifth clk_dsp edge after
+the beat with its last symbol (stream symbol 2K*p + 2K + 3) was accepted, or
+later while it waits for a tile or its row bus. It runs with the clk_dsp
+configuration held just before that edge.
 
 
 Output stream
@@ -252,6 +254,14 @@ Output beat m holds the decisions of stream symbols 10m to 10m + 9, decision
 i of the beat in ``out_dec[4i+3:4i]``. The decision of stream symbol n comes
 from window n div K at kept index n mod K. The output is in stream order, and
 no symbol is skipped or repeated.
+
+After a start from empty, ``out_valid`` is low for 8 cycles before output
+beat 48 (L = 28), even with ``in_valid`` and ``out_ready`` high from the
+first cycle in which ``in_ready`` is high. After that a beat leaves in every
+cycle while both stay high, and ``in_ready`` stays high. A start from empty
+is the first input after a clk_dsp reset, or after an idle input once every
+decision that can leave has left; in the second case beats are counted from
+the first one that waited for the new input.
 
 There is no flush. The decision of a symbol in pair p leaves only after
 stream symbol 2K*p + 2K + 3 has been accepted, so up to 43 symbols at the end
@@ -514,6 +524,8 @@ clk_dsp side:
   the clk_dsp side is out of reset and the synchronized ring reset is
   released. The configuration register then takes transfer, fetch is cleared
   and config_loaded is set.
+- The clk_dsp reset sets the configuration to the defaults {4, 0, 0}, clears
+  config_loaded and sets fetch. fetch crosses to the ring side as a level.
 
 The ring reset gates the capture because the ring side is random at power-up
 until its own reset has acted, three clk_ring edges after ``rst_ring_n``
@@ -523,14 +535,16 @@ clk_dsp sees the ring reset two clk_dsp cycles after the pin falls, long
 before the ring side can act, and sees it end while the ring side is still
 held in reset for three more clk_ring edges. Every request that rises after
 that is a real one.
-- The clk_dsp reset sets the configuration to the defaults {4, 0, 0}, clears
-  config_loaded and sets fetch. fetch crosses to the ring side as a level.
 
 In zero-delay simulation a request starts at the clk_ring edge after the
 update strobe, and the configuration register takes the new set at the third
 clk_dsp edge after that clk_ring edge (one more in hardware when a
 synchronizer flop resolves late). A handshake occupies the ring side for six
 clk_ring cycles, so a request can start at most every six cycles.
+
+clk_ring may stop while ``rst_ring_n`` is high. Traffic and the clk_dsp
+settings are not affected, and an update or a fetch completes once clk_ring
+runs again.
 
 Every capture is one whole set that the shadow held when its request
 started, because transfer is stable from that moment until the handshake
@@ -589,7 +603,9 @@ Both resets are asynchronous and active low at the pins. Each passes a
 two-flop synchronizer in its own domain and then a short register pipeline
 to the logic it resets. Below, edge 1 is the first edge of the domain's clock
 at which the synchronizer samples the new level of the pin. A testbench must not change a
-reset pin in the same time step as an edge of that domain's clock.
+reset pin in the same time step as an edge of that domain's clock. The cycle
+counts here and in Configuration crossing hold with clk_dsp at 850 MHz and
+clk_ring at 100 MHz, in any phase relation.
 
 clk_dsp reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -624,7 +640,8 @@ Both resets
 
 Each reset does what it does alone. The clk_dsp side waits for the ring with
 its fetch, and ``in_ready`` rises within 10 clk_ring cycles after the later
-of the two resets ends.
+of the two resets ends. This also holds when ``rst_ring_n`` falls after
+``rst_dsp_n`` has risen but before ``in_ready`` has risen.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -674,9 +691,11 @@ The tile's own reset is covered by the top, which holds each tile's
 Pass-through
 ------------
 
-``pt_out`` equals ``pt_in`` of exactly two clk_dsp cycles earlier, always,
-also during and after either reset. The 960 flops have no reset, so
-``pt_out`` is unknown only in the first two cycles after clk_dsp starts.
+``pt_out`` equals ``pt_in`` of exactly two clk_dsp cycles earlier whenever
+``scan_en`` was 0 at the two clk_dsp edges in between, also during and after
+either reset. The 960 flops have no reset, so ``pt_out`` is unknown only in
+the first two cycles after clk_dsp starts. They are on the scan chains, so
+while ``scan_en`` is 1 ``pt_out`` carries chain data.
 
 
 Scan
@@ -687,7 +706,9 @@ and ``scan_en`` is 1, which also opens every tile clock gate.
 ``scan_in[16*t + c]`` is chain c of tile t, with t = 4*r + col for
 ``u_tile_r<r>_c<col>``, and ``scan_in[256 + c]`` is top chain c.
 ``scan_out`` uses the same numbering. The chains are stitched after placement, so ``scan_out`` is 0 in
-the RTL.
+the RTL. After shifting, every flop holds chain data, the ring, the shadow and
+the crossing included: apply both resets, as at power-up, before functional
+use.
 
 
 Tile ports

@@ -103,10 +103,11 @@ Input stage
 The input stage registers the beat and rotates all ten samples back by the
 beat's coarse phase ``in_phase``. One sine and cosine lookup serves the whole
 beat, and ten complex multipliers round half up and saturate to 6 bits per
-axis. The stage has two pipeline registers after the input register (table,
-then multiply and saturate), so a beat is written to the window buffer at the
-third edge after it was accepted. The tiles store these de-rotated samples,
-and their own rotators only apply the per-survivor fine phase.
+axis. The stage has three pipeline registers after the input register (the
+table and its digits, the product sums, and the saturated result), so a beat
+is written to the window buffer at the fourth edge after it was accepted.
+The tiles store these de-rotated samples, and their own rotators only apply
+the per-survivor fine phase.
 
 Window buffer
 ~~~~~~~~~~~~~
@@ -129,7 +130,7 @@ The depth follows from the burst timing. In steady state a pair becomes
 complete every 2K/10 cycles. The scheduler reads its first chunk 2 cycles
 after the beat holding its last symbol is written, and its burst then reads
 one chunk per cycle for L/2 cycles. Meanwhile the input keeps writing ten
-symbols per cycle, and ``in_ready`` must also leave room for the three beats
+symbols per cycle, and ``in_ready`` must also leave room for the four beats
 that the input stage may already hold. At L = 28 this adds up as follows.
 
 .. list-table:: Window buffer depth at L = 28
@@ -141,10 +142,10 @@ that the input stage may already hold. At L = 28 this adds up as follows.
      - 48
    * - Rest of the beat that completes the pair
      - 6
-   * - Input while the pair waits and is sent (2 + 14 cycles of 10 symbols)
-     - 160
-   * - Beats already accepted by the input stage (3 beats)
-     - 30
+   * - Input while the pair waits and is sent (1 + 14 cycles of 10 symbols)
+     - 150
+   * - Beats already accepted by the input stage (4 beats)
+     - 40
    * - Total
      - 244 (61 chunks)
 
