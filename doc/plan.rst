@@ -746,8 +746,8 @@ Budgets
      - within 5% of the period or 30 ps of the mean clock arrival
      - sign-off bar for ASAP7
    * - Clock-pin slew
-     - at most 60 ps at the typical corner
-     - sign-off bar for ASAP7
+     - at most 54 ps at the typical corner
+     - sign-off's configuration of each level tightens its 60 ps bar for ASAP7 to this
    * - Static IR drop
      - 1.5% tile plus 1.5% top
      - 3% per rail in all
@@ -757,6 +757,9 @@ Budgets
    * - Hold buffers
      - under 8% of the tile's cell area (about 290 um2, estimate)
      -
+   * - Power, bench workload at TT
+     - at most 139.0 mW for the block and 7.9 mW for a tile
+     - sign-off's power goal of each level
 
 Outside the block, inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs see
 4 fF. Minimum delays outside are 0 in every budget.

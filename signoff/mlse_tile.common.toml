@@ -1,6 +1,10 @@
 # Diabase-MLSE tile: sign-off settings of every layout of the tile, released or changed
 design = "designs/mlse_tile.json"
 
+# The specification's clock slew at the register clock pins at TT, tighter than the kit's bar
+[limits]
+clock_slew_ps = 54
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlse_tile.sdc"]

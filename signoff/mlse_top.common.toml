@@ -1,6 +1,10 @@
 # Diabase-MLSE top level: sign-off settings of every layout of the top, released or changed
 design = "designs/mlse_top.json"
 
+# The specification's clock slew at the register clock pins at TT, tighter than the kit's bar
+[limits]
+clock_slew_ps = 54
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlse_top.sdc"]
@@ -94,7 +98,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
 
-# Power recovery of release 1.1: the block on the bench workload at TT
+# The block's power bound: the bench workload at TT
 [[goal]]
 figure = "power_mw"
-max = 153.0
+max = 139.0
