@@ -277,7 +277,7 @@ its extra buffer. Release 1.2 had its clk_dsp mean at 430.6 ps at SS, 332.5 ps
 at TT and 276.6 ps at FF, so against release 1.2 the chip's clock must now
 reach the pin 10.3 and 2.5 ps earlier at SS and TT, and may reach it 1.6 ps
 later at FF, for the same budgets. The clock slew at the registers is 40.9 ps at TT in
-sign-off (the limit of 54 ps is read there), on a window buffer flop; the
+sign-off, which holds it to 54 ps there, on a window buffer flop; the
 layout flow reads 49.9 ps at SS and 37.2 ps at FF (make clock-slew).
 
 

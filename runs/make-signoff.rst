@@ -1,8 +1,8 @@
 Sign-off from a clean checkout
 ==============================
 
-Each run here is ``make signoff`` in a fresh clone, with ``build/`` as a plain folder, on the
-15-core machine. It synthesizes both levels, lays them out to GDS, signs the tile off beside the
+Each run here is ``make signoff`` with ``build/`` empty at the start, in a fresh clone unless its
+section says otherwise, on the 15-core machine. It synthesizes both levels, lays them out to GDS, signs the tile off beside the
 top's layout, then signs the top off on twelve cores and runs the project's own checks and the
 hand-off views.
 
@@ -186,3 +186,28 @@ few, was not drawn in seventeen runs, and it stays unread. A top draw took 97 to
 
 Tile seed 18 later drew that window, and more top draws followed on the layout of release 1.0,
 which has the same DEFs (run record Release 1.0, section DRC draws).
+
+make-signoff-7
+--------------
+
+``make signoff`` at commit 10acf84, 48 minutes, in a working checkout whose ``build/`` was empty at
+the start (a new machine), with nothing else running. The commit puts two bounds into sign-off's
+configuration of both levels, which until then no check held: the top's power goal at 139.0 mW
+(it was 153.0 mW) and ``clock_slew_ps = 54`` under ``[limits]`` at both levels (the kit's bar is
+60 ps). Nothing else changed from make-signoff-6, and the routed DEFs came out byte for byte the
+same (tile 85ef454b..., top 066c060e...), as did the two LEF abstracts.
+
+Both levels passed, and every check of our own passed::
+
+  mlse_tile  slew/func/TT   36 ps (at most 54), dec_data[40]$_SDFF_PP0_/CLK; 0 of 4091 pins over
+  mlse_tile  power_mw       7.6267 (at most 7.9)
+  SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, ...
+  mlse_top   slew/func/TT   40.948 ps (at most 54), u_window_buffer.g_chunk[9].g_half[0].half_q[23]
+             $_DFF_P_/CLK; 0 of 6256 pins over
+  mlse_top   power_mw       138.77 (at most 139)
+  SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The shift mode reads the same slews. The margins are 13.1 ps of slew at the top, 18.0 ps in the
+tile and 0.23 mW of power. The recorded figures in ``runs/signoff.csv`` did not change. The ECO
+configurations include the same settings; they were not run again.
+

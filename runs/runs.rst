@@ -480,6 +480,19 @@ paths or report lines, the cause and the fix.
      - not run
      - 6,140.0
      - Metal-only change rehearsal
+   * - make-signoff-7
+     - both
+     - make signoff at commit 10acf84 on release 1.3's layout, with the top's power goal at
+       139.0 mW and the clock slew held to 54 ps at both levels; SIGNOFF PASS at both levels
+       (slew 36.0 and 40.9 ps, power 138.77 mW), every own check passed; both DEFs byte for
+       byte make-signoff-6's
+     - tile +28.1, top +64.2, flat +19.9
+     - 0
+     - tile +4.3, top +8.1, flat +7.4
+     - top 0 over full capacity (2 tracks into the reserve)
+     - 0 beyond the stock rules
+     - 3,343.0 and 6,140.0
+     - Sign-off from a clean checkout
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -20,7 +20,9 @@ draws both from a build.
 Figures come from run `make-signoff-6`, `make signoff` on release 1.3's layout at commit e540e31,
 recorded in runs/signoff.csv. Run `release-1.3`, the `make release` of release 1.3 from a clean
 checkout of commit c8033b3, rebuilt the same layout byte for byte and gave the same sign-off
-figures. The run records are in [runs/](runs/runs.rst).
+figures. Sign-off now holds the block's power bound and the clock slew target at both levels: run
+`make-signoff-7`, `make signoff` at commit 10acf84, rebuilt the same layout byte for byte and
+passed with them. The run records are in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,10 +41,10 @@ figures. The run records are in [runs/](runs/runs.rst).
 | Static IR drop | 1.5% tile, 1.5% top, 3% together | tile 0.342%, top 1.360% (fed at M8 every 40 um), together 1.702% | make-signoff-6 |
 | Scan chains | at most 400 flops | tile 16 of 255 to 256, top 24 of at most 277; all 296 flushed | make-signoff-6 |
 | Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 20.3, 22.2 and 25.3 ps); sign-off: port registers within 45.5 ps of the mean (limit 58.8) | make-signoff-6 |
-| Clock slew | at most 54 ps at the register clock pins at TT, as sign-off reads it | tile 36.0 ps, top 40.9 ps (the layout flow reads the top at 49.9 ps at SS) | make-signoff-6 |
+| Clock slew | at most 54 ps at the register clock pins at TT, held by sign-off at both levels | tile 36.0 ps, top 40.9 ps (the layout flow reads the top at 49.9 ps at SS) | make-signoff-7 |
 | Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 2 tracks into the reserve) | make-signoff-6 |
 | DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows over the default draw and five more; the top's default draw of 294 of 1,470 windows; the five further draws that this release asked for were not run | make-signoff-6, drc-draws-7 |
-| Power, bench workload, TT | at most 139.0 mW for the block; 7.9 mW for a tile | 138.77 mW, of which 16 x 7.63 mW in the tiles; spares' leakage 8.2 uW in all | make-signoff-6 |
+| Power, bench workload, TT | at most 139.0 mW for the block; 7.9 mW for a tile; both held by sign-off | 138.77 mW, of which 16 x 7.63 mW in the tiles; spares' leakage 8.2 uW in all | make-signoff-7 |
 | Spare cells | at least 1% of the placed cells; every cell within 25 um (tile) or 40 um (top) of a complete cluster | tile 304 in 16 clusters (1.5%), worst reach 18.9 um; top 1,235 in 65 clusters (3.2%), worst reach 37.1 um | make-signoff-6 |
 
 ## Status
