@@ -29,13 +29,13 @@ off (see the tool notes), after which the same repair inserted 554 buffers.
 Top density at the west strip
 -----------------------------
 
-=========================  ================  ===================  ==========================
-Top placement density      Placed WNS, SS    Overflow after repair Hot spot
-=========================  ================  ===================  ==========================
-0.7                        -68 ps            201 tracks            middle of the west strip
-0.5 (kept)                 -1.4 ps           20 tracks             single tracks in the strip
-0.42                       -120 ps           128 tracks            strip ends empty, middle packed
-=========================  ================  ===================  ==========================
+=====================  ==============  =====================  ===============================
+Top placement density  Placed WNS, SS  Overflow after repair  Hot spot
+=====================  ==============  =====================  ===============================
+0.7                    -68 ps          201 tracks             middle of the west strip
+0.5 (kept)             -1.4 ps         20 tracks              single tracks in the strip
+0.42                   -120 ps         128 tracks             strip ends empty, middle packed
+=====================  ==============  =====================  ===============================
 
 The west strip holds about 4,000 um2 of the top's cells. At the default density the placer packed
 its middle, where the input beat meets the row buses, to 75%. At 0.5 every remaining edge still has

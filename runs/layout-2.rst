@@ -32,12 +32,12 @@ The nets there are the window buffer's write data and read trees, with 20 to 65 
 run out of vertical tracks rather than area. The east strip held only 53 um2 of port buffers, so
 8.64 um of its width went to the west strip. The tile outline and the die stay as they were.
 
-==================================  ================  =========================  ==============
+==================================  ================  ==========================  ==============
 Floorplan                           Placed overflow   After repair, global route  Placed WNS, SS
-==================================  ================  =========================  ==============
-West 30.24 um, east 15.12 um        1,080 tracks      1,155 tracks               -43.8 ps
-West 38.88 um, east 6.48 um (kept)  3 to 6 tracks     2 to 9 tracks              +20.6 ps
-==================================  ================  =========================  ==============
+==================================  ================  ==========================  ==============
+West 30.24 um, east 15.12 um        1,080 tracks      1,155 tracks                -43.8 ps
+West 38.88 um, east 6.48 um (kept)  3 to 6 tracks     2 to 9 tracks               +20.6 ps
+==================================  ================  ==========================  ==============
 
 Soft blockages at the channel mouths moved the last hot spot along the same mouth without removing
 it, so they were not kept. The remaining tracks are over the layers' 25% reserve only, none over

@@ -16,16 +16,16 @@ Run ``signoff-tile-2``: ``signoff run signoff/mlse_tile.toml --record`` on the t
   SIGNOFF PASS mlse_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
            goals, faults, record
 
-============================  ================  ================
-Figure                        signoff-tile-1    signoff-tile-2
-============================  ================  ================
-Setup slack, worst corner     +67.2 ps          +57.8 ps
-Hold slack, worst corner      +9.8 ps           +8.7 ps
-Port buffers                  2 ports missing   all
-Mutants caught                25 of 30          30 of 30, 20 of 20
-IR drop                       0.42%             0.35%
-Verdict                       FAIL (stale rows) PASS
-============================  ================  ================
+=========================  =================  ==================
+Figure                     signoff-tile-1     signoff-tile-2
+=========================  =================  ==================
+Setup slack, worst corner  +67.2 ps           +57.8 ps
+Hold slack, worst corner   +9.8 ps            +8.7 ps
+Port buffers               2 ports missing    all
+Mutants caught             25 of 30           30 of 30, 20 of 20
+IR drop                    0.42%              0.35%
+Verdict                    FAIL (stale rows)  PASS
+=========================  =================  ==================
 
 The port buffers came from the flow (``layout-2``) and the mutants from the benches' random runs.
 The sign-off's DRC sampled 36 of the tile's 72 windows, as it does for every die of this size. The

@@ -25,14 +25,14 @@ would add a fifth to the top's largest unit when the top is already twice its es
 
 The flow's synthesis of the final RTL at L = 28 gave:
 
-===========================  ==========  ===========
-Figure                       Tile        Top (own)
-===========================  ==========  ===========
-Cells                        21,710      33,609
-Flops                        4,091       6,093
-Cell area                    3,063.6 um2 4,876.2 um2
-SLVT share of cells          17.7%       2.8%
-===========================  ==========  ===========
+===================  ===========  ===========
+Figure               Tile         Top (own)
+===================  ===========  ===========
+Cells                21,710       33,609
+Flops                4,091        6,093
+Cell area            3,063.6 um2  4,876.2 um2
+SLVT share of cells  17.7%        2.8%
+===================  ===========  ===========
 
 At the top, the window buffer is 3,072 of the 6,093 flops and its four 64:1 read ports take about
 11,700 cells, so the top is more than twice the 15,000 of the estimate and above the 30,000 of the
