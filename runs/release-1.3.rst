@@ -138,8 +138,8 @@ spares apart, after it; slew at the top's register clock pins at TT):
 Layout                                                   Tile   Top    Pairs           Flat    Hold   Slew
                                                          setup  setup  SS/TT/FF        hold    share
 =======================================================  =====  =====  ==============  ======  =====  =====
-Spares, one offset of the top's registers for all tiles  +19.9  +42.8  29.9 in flow             5.92%
-... and tile delays chosen by the pairs alone            +19.9  +66.1  25.5/-/20.2 in           5.95%  42.5
+Spares, one offset of the top's registers for all tiles  +19.9  +42.8  29.9 in flow            5.92%
+... and tile delays chosen by the pairs alone            +19.9  +66.1  25.5/-/20.2 in          5.95%  42.5
                                                                        flow
 Tile at a 20 ps margin, latency weighed, capture         +54.8  +74.7  27.5/24.7/28.7  +1.8    6.39%
 registers counted
@@ -339,7 +339,7 @@ Not run, and open
 - The top's five further DRC draws (section DRC draws) and the top's DRC of the ECO rehearsal
   were not run.
 - 474 of the top's hold cells are needed at neither corner on the routed layout (458 in release
-  1.2); their cause was not read.
+  1.2); their cause was read later (run record Hold cells needed at neither corner, release 1.3).
 - The tile's setup is 13.9 ps below release 1.2's, the spare cells' cost on the survivor loop,
   kept because repairing it cost 2.4 mW over the block's 139.0 mW.
 - The top's register tree carries 8 matching buffers behind its root and 8 delay cells ahead of

@@ -493,6 +493,33 @@ paths or report lines, the cause and the fix.
      - 0 beyond the stock rules
      - 3,343.0 and 6,140.0
      - Sign-off from a clean checkout
+   * - hold-stage-reading-1
+     - top
+     - make hold-reading hold-stage-reading on make-signoff-7's layout: the 474 hold cells needed
+       at neither corner read back on the stage that added each; 77 on paths into out_dec, freed
+       by the output registers' clock buffers sized after the last repair; 365 had the margin
+       without their cells on that stage (repair padding); the global-routing repair again on
+       release 1.3's clock-tree database: 24 end points under the margin, 1,249 cells added, 34
+       when padding only misses
+     -
+     -
+     -
+     -
+     -
+     -
+     - Hold cells needed at neither corner, release 1.3
+   * - hold-padding-trial
+     - top
+     - scratch layout of the top from release 1.3's scan database with the hold repair padding
+       only misses at the clock tree, global routing and the routed repair; not signed off, not
+       used
+     - +26.2 (flow's final report)
+     - 0
+     - +5.6 (flow's final report)
+     - 0 over full capacity
+     - not run
+     - 6,015.9
+     - Hold cells needed at neither corner, release 1.3
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

@@ -367,6 +367,34 @@ hold-reading:
 	  --margin $(READING_MARGIN) --name '$(READING_NAME)' --out $(READING_DIR)/reading.rst
 	@sed -n '1,/^Flow hold margin/p' $(READING_DIR)/reading.rst
 
+# The hold cells that the routed top needs at neither corner, each read back at FF on the stage
+# database that added it, and on the routed one with the output registers' clock buffers as they
+# stood during the repairs. Run after hold-reading, on its files and READING_BUILD's databases.
+STAGE_READING_DIR ?= $(READING_DIR)/stages
+STAGE_READING_PY := python3 scripts/hold_stage_reading.py
+# $(call stage_reading_session,STAGE,OUT,EXTRA_ENV)
+define stage_reading_session
+@echo "stage reading $(1) > $(STAGE_READING_DIR)/$(2).log"
+@$(LAYOUT_ENV) STAGE_READING_STAGE=$(1) STAGE_READING_DIR=$(READING_TOP) TILE_VIEW_DIR=$(READING_TILE) SDC=$(TOP_SDC) \
+  STAGE_READING_CELLS=$(STAGE_READING_DIR)/neither.txt STAGE_READING_OUT=$(STAGE_READING_DIR)/$(2).txt $(3) \
+  $(PNR_RUN) scripts/hold_stage_reading.tcl > $(STAGE_READING_DIR)/$(2).log 2>&1 \
+  || { tail -n 20 $(STAGE_READING_DIR)/$(2).log; exit 1; }
+@grep '^stage reading' $(STAGE_READING_DIR)/$(2).log
+endef
+
+.PHONY: hold-stage-reading
+hold-stage-reading:
+	@mkdir -p $(STAGE_READING_DIR)
+	$(STAGE_READING_PY) neither --cells $(READING_DIR)/cells_SS.txt $(READING_DIR)/cells_FF.txt \
+	  --margin $(READING_MARGIN) --out $(STAGE_READING_DIR)/neither.txt
+	$(foreach stage,cts grt route final,$(call stage_reading_session,$(stage),$(stage),)$(newline))
+	$(call stage_reading_session,final,final_output_buffer,STAGE_READING_OUTPUT_BUFFER=1)
+	$(STAGE_READING_PY) report --neither $(STAGE_READING_DIR)/neither.txt --def $(READING_TOP)/final.def \
+	  --stage-defs $(foreach stage,cts grt route final,$(READING_TOP)/$(stage).def) \
+	  --readings $(foreach stage,cts grt route final,$(STAGE_READING_DIR)/$(stage).txt) \
+	  --output-buffer-reading $(STAGE_READING_DIR)/final_output_buffer.txt --margin $(READING_MARGIN) \
+	  --out $(STAGE_READING_DIR)/report.rst
+
 # The same reference and port slacks in flat timing, across the sixteen tiles
 port-reference: $(FLAT_INPUTS)
 	@mkdir -p $(READING_DIR)

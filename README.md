@@ -95,7 +95,11 @@ What is still open or only partly covered:
 - The top's register tree carries 8 matching buffers and 8 delay cells ahead of tile gates for the
   port pairs (worst flat pair 25.3 ps at FF against 30 ps), and its hold cells grew from 3,854 to
   4,499, most on ``pt_in``'s paths, whose budget counts the derate over the whole insertion. 474
-  of them are needed at neither corner on the routed layout; the cause was not read.
+  of them are needed at neither corner on the routed layout: 77 on paths into ``out_dec``, which
+  the output registers' clock buffers, sized up after the last repair, no longer need, and most of
+  the rest padding that the hold repair adds to end points that meet its margin narrowly. A trial
+  layout that pads only misses needed 4.30% of hold cells, and was not signed off (run record
+  [runs/hold-neither-1.3.rst](runs/hold-neither-1.3.rst)).
 - The top's IR drop is 1.360% against its 1.5% share with the chip's M8 every 40 um for each rail.
 - The module proofs against release 1.0 cover the functional mode only (`scan_en` at 0), one way,
   and not glitches on the gated clocks.
