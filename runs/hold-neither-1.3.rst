@@ -1,7 +1,7 @@
 Hold cells needed at neither corner, release 1.3
 ================================================
 
-The hold reading of release 1.3 (runs/hold-reading/release-1.3.rst) found 474 of the top's 4,499
+The hold reading of release 1.3 (Hold cells of release 1.3) found 474 of the top's 4,499
 hold cells needed at neither corner on the routed layout: without the hold cells on its path, each
 path meets the flow's 8 ps margin at SS and at FF. This record reads where they came from.
 
@@ -56,7 +56,7 @@ changed little: in every other group of 20 cells or more, launch, capture and da
 global-routing stage from release 1.3's clock tree database found 24 end points under the 8 ps
 margin; the repair as the flow runs it added 1,249 hold cells there, and the repair told to pad
 only the end points that miss the margin added 34. The repair's option and messages are in
-tools/README.rst, section Hold repair.
+Tools, section Hold repair.
 
 Padding is not waste everywhere: of the 1,249 cells that global routing added in release 1.3, 234
 are needed at neither corner on the routed layout, and the rest are needed there at one corner or
