@@ -123,6 +123,18 @@ Top, ``signoff run signoff/mlse_top-eco.toml --only frozen,equiv,routing,timing,
    figures: ... setup_slack_ns=0.064229 hold_slack_ns=0.008097
    SIGNOFF PARTIAL mlse_top-eco (not signed off): 14 passed; not run: lock, design, coverage, ...
 
+The top's DRC ran later, alone with two other draws, as ``signoff run signoff/mlse_top-eco.toml
+--only drc -j 5`` (run eco-rehearsal-top-drc, 2,257 s) on the changed layout rebuilt by ``make
+eco-rehearsal`` from the same change list::
+
+   PASS  drc          3 of 3 items passed, 2257 s
+           note: the deck ran on 294 of the die's 1470 windows; --seed draws others
+           note: 138746 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Its draw read the windows that hold the change, (1,9) and (2,9) by column and line: the spare
+inverters of cluster 53 and the rerouted nets lie between 17.7 and 20.9 um east and 95.2 and
+96.2 um north.
+
 At both levels the frozen check found no change in the base layers, ports, pins, outline or clock
 tree, with cells_added, cells_removed, cells_resized and cells_moved at 0 and nets_rerouted at 4.
 Sign-off reads the same worst slack as on the released layouts (tile +28.1 and +4.3 ps, top +64.2
@@ -132,9 +144,6 @@ benches ran with the tiles from their RTL, since the top's netlist has them as b
 Not run
 -------
 
-- The top's DRC on the changed layout. It was started beside other runs, read 0 of its 294
-  windows in the time left before the release run, which needed the machine to itself, and was
-  stopped. The tile's draw read 36 of its 72 windows, among them the change's.
 - The sign-off checks outside these runs (lock, design, coverage, mutants, size, rtl, structure,
   crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record),
   and the project's own checks and ``make handoff`` on the changed layouts.

@@ -310,7 +310,36 @@ the tiles or across their edges). The clips of seeds 1 to 11 were read on an ear
 release, and seeds 8, 7, 2, 3 and 9 would have added 99, 67, 50, 39 and 30 windows outside the
 tiles. Two of them were started on the final layout beside other runs, read 35 of 294 windows each
 in nine minutes, and were stopped before the release run, which needed the machine to itself. The
-five further draws that this release asked for at the top were therefore not run.
+five further draws that this release asked for at the top were therefore not run before the
+release.
+
+They ran after it (run drc-draws-8), on the layout of run make-signoff-7, whose DEFs and GDS are
+release 1.3's byte for byte: seeds 8, 7, 2, 3 and 9, then seeds 4, 5 and 6, each as ``--only drc
+--seed N -j 5`` with its own ``--out``, three at a time with nothing else running, 2,169 to 2,466 s
+each. None found a marker beyond the rules that stock blocks break too (136,548 to 140,773 markers
+in 14 such rules, which sign-off does not judge):
+
+.. code-block:: text
+
+   build/signoff/mlse_top: 294 windows, 294 distinct so far
+   build/signoff/drc14_top_seed8: 294 windows, 446 distinct so far
+   build/signoff/drc14_top_seed7: 294 windows, 575 distinct so far
+   build/signoff/drc14_top_seed2: 294 windows, 668 distinct so far
+   build/signoff/drc14_top_seed3: 294 windows, 739 distinct so far
+   build/signoff/drc14_top_seed9: 294 windows, 818 distinct so far
+   build/signoff/drc14_top_seed4: 294 windows, 858 distinct so far
+   build/signoff/drc14_top_seed5: 294 windows, 908 distinct so far
+   build/signoff/drc14_top_seed6: 294 windows, 955 distinct so far
+   windows read: 955 of 1470
+   not read, wholly inside 16 mlse_tile: 414 of 806 such windows
+   not read, elsewhere: 101
+
+The five asked-for draws brought the top to 818 windows, 522 of the 664 outside the tiles or
+across their edges; the three more to 955 and 563. Of the 101 windows outside the tiles that no
+draw has read, 87 lie across a tile's edge, partly over the tile, 10 more along the die's edge,
+and 4 in the west strip and a channel: (2,30), (2,31), (2,32) and (16,17) by column and line. The
+windows wholly inside a tile hold the tile's own layout, whose every window the tile's draws
+read, under the top's M6 and M7.
 
 Sign-off
 --------
@@ -336,8 +365,9 @@ second stopped when the disk filled during the tile's gate-level runs.
 Not run, and open
 -----------------
 
-- The top's five further DRC draws (section DRC draws) and the top's DRC of the ECO rehearsal
-  were not run.
+- The top's DRC draws have read 955 of its 1,470 windows and 563 of the 664 outside the tiles
+  (section DRC draws); the rest are unread. The five further draws and the top's DRC of the ECO
+  rehearsal ran after the release.
 - 474 of the top's hold cells are needed at neither corner on the routed layout (458 in release
   1.2); their cause was read later (run record Hold cells needed at neither corner, release 1.3).
 - The tile's setup is 13.9 ps below release 1.2's, the spare cells' cost on the survivor loop,

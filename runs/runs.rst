@@ -520,6 +520,29 @@ paths or report lines, the cause and the fix.
      - not run
      - 6,015.9
      - Hold cells needed at neither corner, release 1.3
+   * - drc-draws-8
+     - top
+     - sign-off DRC alone on release 1.3's top (make-signoff-7's build, byte for byte), seeds 8, 7,
+       2, 3 and 9, then 4, 5 and 6; with the default draw 955 of 1,470 windows read, 563 of the
+       664 outside the tiles
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in every draw
+     -
+     - Release 1.3
+   * - eco-rehearsal-top-drc
+     - top
+     - sign-off DRC alone on the top's metal-only change, with the ECO configuration; its draw read
+       the windows of the change
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules
+     -
+     - Metal-only change rehearsal
 
 The sign-off figures that the sign-off command holds later runs to are in ``signoff.csv``,
 written by its own ``--record`` option.

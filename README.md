@@ -43,7 +43,7 @@ passed with them. The run records are in [runs/](runs/runs.rst).
 | Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 20.3, 22.2 and 25.3 ps); sign-off: port registers within 45.5 ps of the mean (limit 58.8) | make-signoff-6 |
 | Clock slew | at most 54 ps at the register clock pins at TT, held by sign-off at both levels | tile 36.0 ps, top 40.9 ps (the layout flow reads the top at 49.9 ps at SS) | make-signoff-7 |
 | Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 2 tracks into the reserve) | make-signoff-6 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows over the default draw and five more; the top's default draw of 294 of 1,470 windows; the five further draws that this release asked for were not run | make-signoff-6, drc-draws-7 |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows over the default draw and five more; the top's 955 of 1,470 windows (563 of the 664 outside the tiles) over the default draw and eight more; the top's metal-only change clean in its own draw | make-signoff-6, drc-draws-7, drc-draws-8, eco-rehearsal-top-drc |
 | Power, bench workload, TT | at most 139.0 mW for the block; 7.9 mW for a tile; both held by sign-off | 138.77 mW, of which 16 x 7.63 mW in the tiles; spares' leakage 8.2 uW in all | make-signoff-7 |
 | Spare cells | at least 1% of the placed cells; every cell within 25 um (tile) or 40 um (top) of a complete cluster | tile 304 in 16 clusters (1.5%), worst reach 18.9 um; top 1,235 in 65 clusters (3.2%), worst reach 37.1 um | make-signoff-6 |
 
@@ -54,7 +54,7 @@ rehearsed at both levels, and timing views of the shift mode. No RTL changed. Th
 clusters of 19 spare cells and the top 65, placed after global placement and tied off, within
 18.9 um of every tile cell and 37.1 um of every top cell. `make eco-rehearsal` splices a pair of
 spare inverters into one net of each level in metal alone, and the changes passed sign-off's
-frozen, equivalence, routing, timing, LVS and bench checks with no cell added or moved
+frozen, equivalence, routing, timing, DRC, LVS and bench checks with no cell added or moved
 (run record [runs/eco-rehearsal.rst](runs/eco-rehearsal.rst)). The project's own shift-mode timing
 now passes each clock gate on its rising edge, and the hand-off holds Liberty views of both
 levels in the shift mode at SS, TT and FF. Release 1.3 is commit c8033b3. One `make release` from a clean checkout of it, beside the locked
@@ -62,8 +62,8 @@ limits, with an empty environment and HOME (run `release-1.3`, 48 minutes), rebu
 from the RTL to GDS and ended in SIGNOFF PASS for `mlse_tile` and `mlse_top` under the release
 bars, with the lock check, the power goals, the recorded figures of run `make-signoff-6` and an
 empty pending list, and every check of our own passed. Its routed DEFs are make-signoff-6's byte
-for byte. The top's five further DRC draws and the DRC of the top's ECO rehearsal were not run
-(see the list below). The run record is
+for byte. The top's five further DRC draws and the DRC of the top's ECO rehearsal ran after the
+release, on the same layout, and found nothing beyond the stock rules. The run record is
 [runs/release-1.3.rst](runs/release-1.3.rst).
 
 Release 1.2 is commit c15c4c2, which `make release` still builds. It removed the top's hold cells
@@ -87,9 +87,9 @@ the clock gates. The tile keeps its outline and sizes its core inside it.
 What is still open or only partly covered:
 
 - DRC reads a sample of 10 um windows in each run. The tile's 72 windows have all been read on
-  release 1.3's tile over the default draw and five more. At the top only the default draw ran
-  (294 of 1,470 windows, 237 of the 664 outside the tiles); the five further draws and the DRC of
-  the top's ECO rehearsal were not run (run record Release 1.3, section DRC draws).
+  release 1.3's tile over the default draw and five more. At the top nine draws have read 955 of
+  the 1,470 windows; 101 of the 664 outside the tiles are unread, 87 of them across a tile's edge
+  (run record Release 1.3, section DRC draws).
 - The tile's setup is 13.9 ps below release 1.2's, the spare cells' cost on the survivor loop;
   repairing it back cost 2.4 mW over the block, whose bound is 139.0 mW. Power is 138.77 mW.
 - The top's register tree carries 8 matching buffers and 8 delay cells ahead of tile gates for the
