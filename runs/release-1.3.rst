@@ -316,8 +316,8 @@ release.
 They ran after it (run drc-draws-8), on the layout of run make-signoff-7, whose DEFs and GDS are
 release 1.3's byte for byte: seeds 8, 7, 2, 3 and 9, then seeds 4, 5 and 6, each as ``--only drc
 --seed N -j 5`` with its own ``--out``, three at a time with nothing else running, 2,169 to 2,466 s
-each. None found a marker beyond the rules that stock blocks break too (136,548 to 140,773 markers
-in 14 such rules, which sign-off does not judge):
+each, and last seeds 10, 11 and 12. None found a marker beyond the rules that stock blocks break
+too (136,548 to 140,773 markers in 14 such rules, which sign-off does not judge):
 
 .. code-block:: text
 
@@ -330,14 +330,17 @@ in 14 such rules, which sign-off does not judge):
    build/signoff/drc14_top_seed4: 294 windows, 858 distinct so far
    build/signoff/drc14_top_seed5: 294 windows, 908 distinct so far
    build/signoff/drc14_top_seed6: 294 windows, 955 distinct so far
-   windows read: 955 of 1470
-   not read, wholly inside 16 mlse_tile: 414 of 806 such windows
-   not read, elsewhere: 101
+   build/signoff/drc14_top_seed10: 294 windows, 999 distinct so far
+   build/signoff/drc14_top_seed11: 294 windows, 1029 distinct so far
+   build/signoff/drc14_top_seed12: 294 windows, 1065 distinct so far
+   windows read: 1065 of 1470
+   not read, wholly inside 16 mlse_tile: 331 of 806 such windows
+   not read, elsewhere: 74
 
 The five asked-for draws brought the top to 818 windows, 522 of the 664 outside the tiles or
-across their edges; the three more to 955 and 563. Of the 101 windows outside the tiles that no
-draw has read, 87 lie across a tile's edge, partly over the tile, 10 more along the die's edge,
-and 4 in the west strip and a channel: (2,30), (2,31), (2,32) and (16,17) by column and line. The
+across their edges; the six more to 1,065 and 590. Of the 74 windows outside the tiles that no
+draw has read, 62 lie across a tile's edge, partly over the tile, 8 more along the die's edge, and
+4 in the west strip and a channel: (2,30), (2,31), (2,32) and (16,17) by column and line. The
 windows wholly inside a tile hold the tile's own layout, whose every window the tile's draws
 read, under the top's M6 and M7.
 
@@ -365,7 +368,7 @@ second stopped when the disk filled during the tile's gate-level runs.
 Not run, and open
 -----------------
 
-- The top's DRC draws have read 955 of its 1,470 windows and 563 of the 664 outside the tiles
+- The top's DRC draws have read 1,065 of its 1,470 windows and 590 of the 664 outside the tiles
   (section DRC draws); the rest are unread. The five further draws and the top's DRC of the ECO
   rehearsal ran after the release.
 - 474 of the top's hold cells are needed at neither corner on the routed layout (458 in release

@@ -523,8 +523,8 @@ paths or report lines, the cause and the fix.
    * - drc-draws-8
      - top
      - sign-off DRC alone on release 1.3's top (make-signoff-7's build, byte for byte), seeds 8, 7,
-       2, 3 and 9, then 4, 5 and 6; with the default draw 955 of 1,470 windows read, 563 of the
-       664 outside the tiles
+       2, 3 and 9, then 4, 5, 6, 10, 11 and 12; with the default draw 1,065 of 1,470 windows read,
+       590 of the 664 outside the tiles
      -
      -
      -

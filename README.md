@@ -43,7 +43,7 @@ passed with them. The run records are in [runs/](runs/runs.rst).
 | Port-register clock skew across levels | 5% of the period or 30 ps | every pair within 30 ps at SS, TT and FF (worst 20.3, 22.2 and 25.3 ps); sign-off: port registers within 45.5 ps of the mean (limit 58.8) | make-signoff-6 |
 | Clock slew | at most 54 ps at the register clock pins at TT, held by sign-off at both levels | tile 36.0 ps, top 40.9 ps (the layout flow reads the top at 49.9 ps at SS) | make-signoff-7 |
 | Global-route overflow | none over the 25% reserve | tile 0, top 0 over full capacity (top: 2 tracks into the reserve) | make-signoff-6 |
-| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows over the default draw and five more; the top's 955 of 1,470 windows (563 of the 664 outside the tiles) over the default draw and eight more; the top's metal-only change clean in its own draw | make-signoff-6, drc-draws-7, drc-draws-8, eco-rehearsal-top-drc |
+| DRC and LVS | clean (no rule beyond a stock block's) | clean at both levels; the tile's 72 of 72 windows over the default draw and five more; the top's 1,065 of 1,470 windows (590 of the 664 outside the tiles) over the default draw and eleven more; the top's metal-only change clean in its own draw | make-signoff-6, drc-draws-7, drc-draws-8, eco-rehearsal-top-drc |
 | Power, bench workload, TT | at most 139.0 mW for the block; 7.9 mW for a tile; both held by sign-off | 138.77 mW, of which 16 x 7.63 mW in the tiles; spares' leakage 8.2 uW in all | make-signoff-7 |
 | Spare cells | at least 1% of the placed cells; every cell within 25 um (tile) or 40 um (top) of a complete cluster | tile 304 in 16 clusters (1.5%), worst reach 18.9 um; top 1,235 in 65 clusters (3.2%), worst reach 37.1 um | make-signoff-6 |
 
@@ -87,9 +87,9 @@ the clock gates. The tile keeps its outline and sizes its core inside it.
 What is still open or only partly covered:
 
 - DRC reads a sample of 10 um windows in each run. The tile's 72 windows have all been read on
-  release 1.3's tile over the default draw and five more. At the top nine draws have read 955 of
-  the 1,470 windows; 101 of the 664 outside the tiles are unread, 87 of them across a tile's edge
-  (run record Release 1.3, section DRC draws).
+  release 1.3's tile over the default draw and five more. At the top twelve draws have read 1,065
+  of the 1,470 windows; 74 of the 664 outside the tiles are unread, 62 of them across a tile's
+  edge (run record Release 1.3, section DRC draws).
 - The tile's setup is 13.9 ps below release 1.2's, the spare cells' cost on the survivor loop;
   repairing it back cost 2.4 mW over the block, whose bound is 139.0 mW. Power is 138.77 mW.
 - The top's register tree carries 8 matching buffers and 8 delay cells ahead of tile gates for the
